@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported faults with a failing
+case each. A second set of cases, found by reading the plan and the requirements, came later and is
+listed under C1 to C5. Every fix is now part of the specification (Pembroke-DSC interface
+specification) or the plan, and the last column names the testbench run or layout run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Test levels 32, 32, 33 on one lane in three cycles hit one memory word at halves 0, 0, 1.
+       The third read meets the first write of the same word at one edge, so its other half is
+       undefined in silicon while the kit model only warns.
+     - serious
+     - Forward whole words by word address from a two-entry shift register; hold the read port
+       off on a distance-2 match.
+     - ``hazards``: same-word, other-half hits at distances 1, 2 and 3 on every bank; the bench's
+       memory model fails on a same-word read and write at one edge.
+   * - R2
+     - A count left in a forwarding register at the end of frame *n* is added to the first update
+       of the same bin in frame *n* + 1, after sweep B cleared it; the same after a reset.
+     - serious
+     - Forwarding entries shift every cycle with a valid bit; valid bits are reset; a clear write
+       enters as an invalid entry.
+     - ``hazards``: the same bin as the last beat of one frame and the first of the next, and a
+       reset in mid pass 1 followed by the same bin.
+   * - R3
+     - A flat background in levels 0 to 3 gives sigma 0 and both thresholds 0, so 75% of
+       background pairs are flagged by quantization alone.
+     - serious
+     - Thresholds are in pixels and include the quantization cell (4 m -/+ 4 k sigma -/+ 3,
+       rounded outwards).
+     - ``segments``: flat frame with no flags expected, and a segment with N = 1.
+   * - R4
+     - Nearly all counts on level 0: a split with an empty side divides by zero and the new
+       threshold leaves its range, so segments overlap.
+     - serious
+     - Check both sides before dividing, end the split on an empty side, a single occupied level
+       or too small a count, clamp the threshold to [lo, hi - 1], define the zero-divisor result.
+     - ``segments``: all counts on one level, and two levels with an empty half.
+   * - R5
+     - Back-to-back reads produce more response beats than the output can carry, so responses,
+       including clear-on-read STATUS reads, are lost; a 1-beat packet is not defined.
+     - serious
+     - One packet in flight; a packet that ends while the responder is busy is discarded,
+       counted and not acted on; malformed packets are defined in beats.
+     - ``packets``: a burst of back-to-back reads, a 1-beat packet, a ``sof`` inside a packet, an
+       ``eof`` without ``sof``, a bad FCS, STATUS kept after a discarded read.
+   * - R6
+     - A pass-2 ``sof`` in the middle of a turnaround classifies the early beats with the old set
+       and changes sets within the pass.
+     - serious
+     - Double-buffered sets, activated only at a pass-2 ``sof`` with a pending set; one stage
+       reads boundaries and thresholds together.
+     - ``order``: pass 2 started during the turnaround, and pass 1 of the next frame overlapping
+       pass 2.
+   * - R7
+     - A write of k during the threshold step gives some segments the old k; a MODE write in mid
+       pass 1 changes half the histogram.
+     - serious
+     - k and the segmentation controls are copied at the pass-1 ``eof``; MODE bits at the pass-1
+       ``sof``.
+     - ``order``: register writes during the turnaround and in mid pass 1, checked against the
+       model.
+   * - R8
+     - Beats in the two cycles after ``rst_n`` rises are lost and not counted.
+     - minor
+     - The specification states that beats sampled at *R* and *R* + 1 are ignored and not
+       counted.
+     - ``reset``: a beat and a packet header at *R*, *R* + 1 and *R* + 2.
+   * - R9
+     - A registered ``scan_en`` never changes while ``clk`` is stopped, so nothing shifts.
+     - minor
+     - ``scan_en`` is not registered; it is buffered to the clock mux, scan enables, clock-gate
+       test enables and the memory chip-select forcing, and held by case analysis per mode.
+     - The scan shift simulation through every chain on the final netlist.
+   * - R10
+     - The turnaround budget miscounted the divides per iteration, and the iteration limit was
+       unbounded.
+     - minor
+     - Budget recounted; the iteration limit is clamped so that the worst case stays within
+       4,000 cycles.
+     - ``workload`` prints the turnaround; ``worstcase`` runs at the clamp on data that never
+       converges.
+   * - R11
+     - Registers behind a clock gate that opens only on writes see no edge during a synchronous
+       reset.
+     - minor
+     - Every clock gate whose registers are reset is enabled during reset.
+     - The four-state simulation after reset: no control output unknown.
+   * - R12
+     - The memory's read-address pins are on its east and port-0 edges, so the read-modify-write
+       wire is longer than planned and the end strips were not channels.
+     - minor
+     - Pin map in the floorplan; port 0 by the west channel, read address by the east; 100 um
+       vertical channels; end strips are channels; 1,200 um budgeted.
+     - Placed timing of the bank loop at the slow corner (runs/).
+   * - R13
+     - Spares sized as 3% of logic instances rather than of all placed instances.
+     - minor
+     - Spares are at least 3% of all placed instances (taps, tree, repair and spares counted),
+       on the larger of that grid and the 150 um coverage grid.
+     - The spare-cell script on the placed and final layouts.
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two equal peaks at levels 10 and 50 converge at once, but with no end on convergence the
+       split ran to the limit and was then thrown away as "one segment".
+     - serious
+     - A split ends on convergence or at the limit and divides the range at the last measured
+       threshold; only an empty side, a single level or the minimum count keep one segment.
+     - ``segments``: two equal peaks at 10 and 50; ``worstcase`` at the limit.
+   * - C2
+     - A dark frame at levels 2 and 20 starts from the midpoint 31 of 0 to 63, finds the upper
+       side empty and stays one segment.
+     - serious
+     - The first trial threshold lies midway between the lowest and highest occupied levels of
+       the range, and the minimum count applies to the final threshold only.
+     - ``segments``: darkfield frame at levels 2 and 20.
+   * - C3
+     - A pass-2 ``sof`` 10 cycles before the turnaround completes: after completion the rest of
+       the pass would be classified with the previous frame's set.
+     - serious
+     - Whether a pass is classified is decided at its ``sof`` and held to its ``eof``.
+     - ``order``: pass 2 started during the turnaround.
+   * - C4
+     - Two 2-beat reads in cycles 0-1 and 2-3: the second is accepted and its 3-beat response
+       collides with the first.
+     - serious
+     - The responder is busy from an accepted ``eof`` until its last response beat (8 cycles);
+       a packet ending in that window is discarded and counted.
+     - ``packets``: a burst of back-to-back reads and a read just outside the window.
+   * - C5
+     - A pass 1 restarted by a new ``sof`` adds its counts to the abandoned one, and nothing
+       reports it.
+     - serious
+     - A ``sof`` inside an open pass 1 sets ``STATUS.PASS1_RESTART`` and marks the frame invalid;
+       its turnaround still clears the histogram and its pass 2 leaves unclassified.
+     - ``order``: a pass 1 restarted in the middle.
