@@ -1,0 +1,33 @@
+# Clocks, electrical limits and derates of pembroke_dsc, shared by every mode
+
+# clk
+create_clock -name clk -period 12.82 [get_ports clk]
+set_clock_uncertainty -setup 0.38 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.38 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# west edge drivers
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+
+# east edge loads
+set_load 0.030 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so their delays get twice the cells' derate.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# The macro's view limits addr0, addr1 and wmask0 to 0.04 ns of slew, which no kit cell reaches at
+# the slow corner. We hold every pin to 0.5 ns instead, the limit that the same view sets on the
+# macro's other inputs.
+set_max_transition 0.5 [current_design]
