@@ -1,0 +1,140 @@
+# Tool commands of the build, included by the Makefile
+# gatesyn synthesizes, laypnr places, eqcheck proves equivalence, openroad draws pictures.
+
+GATESYN := gatesyn
+LAYPNR := laypnr -no_splash -exit
+OPENROAD := openroad -no_splash
+EQCHECK := eqcheck
+SIGNOFF := signoff
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB := $(FLOW)/lib/$(SRAM)_TT_1p8V_25C.lib
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+
+# A step reruns when the contents of its inputs change, not their dates. Its stamp holds the sums
+# of the inputs, and of the words in STAMP_WORDS, and is rewritten only when these differ.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo '$(STAMP_WORDS)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# laypnr runs one stage script; its log is shown if it fails.
+define layout
+@mkdir -p $(LOGS)
+$(LAYPNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+@grep -h '^floorplan:\|^scan:\|GPL-1019\|RSZ-003[4689]\|RSZ-002[78]\|LPN-0001' $(LOGS)/$(1).log || true
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# run-time copy of the macro's view without its 0.04 ns slew limit
+$(SRAM_LIB): $(KIT_SRAM_LIB)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+FLOW_SDC := constraints/flow.sdc
+FLOW_INPUTS := flow/config.tcl flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(SRAM_LIB)
+
+# synthesis, and the cell counts at sweep widths 8 and 4
+$(STAMPS)/synth.sum: STAMP_WORDS = SWEEP_WIDTH=$(SWEEP_WIDTH)
+$(STAMPS)/synth.sum: tools/synth.tcl $(FLOW_INPUTS) $(RTL_FILES) FORCE
+	$(stamp)
+
+$(FLOW)/synth/$(TOP).v: $(STAMPS)/synth.sum
+	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
+	$(GATESYN) tools/synth.tcl $(@D) $(SWEEP_WIDTH) $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(LOGS)/synth.log
+
+$(STAMPS)/synth_width%.sum: tools/synth.tcl $(FLOW_INPUTS) $(RTL_FILES) FORCE
+	$(stamp)
+
+$(FLOW)/synth_width%/$(TOP).v: $(STAMPS)/synth_width%.sum
+	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
+	$(GATESYN) tools/synth.tcl $(@D) $* $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/synth_width$*.log 2>&1 || { tail -40 $(LOGS)/synth_width$*.log; exit 1; }
+
+cell-counts: $(FLOW)/synth_width8/$(TOP).v $(FLOW)/synth_width4/$(TOP).v
+	@for width in 8 4; do printf 'SWEEP_WIDTH=%s: ' $$width; grep -h 'FLOW-040' $(LOGS)/synth_width$$width.log; done
+
+# layout stages, each from the database of the one before
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_INPUTS) $(FLOW)/synth/$(TOP).v FORCE
+	$(stamp)
+
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call layout,floorplan)
+
+$(STAMPS)/scan_chains.sum: flow/scan_chains.tcl $(FLOW_INPUTS) $(FLOW)/1_floorplan.odb FORCE
+	$(stamp)
+
+$(FLOW)/2_scan.odb: $(STAMPS)/scan_chains.sum
+	$(call layout,scan_chains)
+
+$(STAMPS)/global_place.sum: flow/global_place.tcl $(FLOW_INPUTS) $(FLOW)/2_scan.odb FORCE
+	$(stamp)
+
+$(FLOW)/3_global_place.odb: $(STAMPS)/global_place.sum
+	$(call layout,global_place)
+
+$(STAMPS)/repair.sum: flow/repair.tcl $(FLOW_INPUTS) $(FLOW)/3_global_place.odb FORCE
+	$(stamp)
+
+$(FLOW)/4_repair.odb: $(STAMPS)/repair.sum
+	$(call layout,repair)
+
+$(STAMPS)/detail_place.sum: flow/detail_place.tcl $(FLOW_INPUTS) $(FLOW)/4_repair.odb FORCE
+	$(stamp)
+
+$(FLOW)/5_placed.odb $(FLOW)/5_placed.def $(FLOW)/5_placed.v &: $(STAMPS)/detail_place.sum
+	$(call layout,detail_place)
+
+# setup timing of each mode on the placed design
+$(STAMPS)/timing_%.sum: flow/report_timing.tcl $(FLOW_INPUTS) constraints/%.sdc $(FLOW)/5_placed.odb FORCE
+	$(stamp)
+
+$(FLOW)/timing_%.txt: $(STAMPS)/timing_%.sum
+	@mkdir -p $(LOGS)
+	MODE=$* $(LAYPNR) flow/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -40 $(LOGS)/timing_$*.log; exit 1; }
+	@sed -n '2,3p' $@
+
+# picture of the placed block
+$(FLOW)/layout_placed.png: flow/picture.tcl flow/config.tcl $(FLOW)/5_placed.def
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# floorplan rules on the placed design
+check-floorplan: $(FLOW)/5_placed.def $(FLOW)/1_floorplan.def
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW)/5_placed.def
+
+# sign-off's early check of constraints and taps on the placed design
+early: $(FLOW)/5_placed.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW)/5_placed.def
+
+# sign-off's checks of the sources and the testbench
+bench-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+
+# Equivalence of the placed netlist, scan chains stitched, with the RTL. scan_en is held at 0, and
+# scan_out, which the RTL ties off, is taken off both sides. eqcheck refuses paths through links
+# and inputs in its working folder, so it runs in the real folder with its inputs one below.
+EQ := $(FLOW)/eq
+
+$(EQ)/ref/ref.v: $(STAMPS)/synth.sum
+	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
+	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SWEEP_WIDTH=$(SWEEP_WIDTH) \
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(LOGS)/eq_ref.log 2>&1 || { tail -20 $(LOGS)/eq_ref.log; exit 1; }
+
+$(EQ)/net/$(TOP).v: tools/eq_netlist.tcl $(FLOW)/5_placed.odb
+	@mkdir -p $(@D) $(LOGS)
+	EQ_NETLIST=$@ $(LAYPNR) tools/eq_netlist.tcl > $(LOGS)/eq_netlist.log 2>&1 || { tail -20 $(LOGS)/eq_netlist.log; exit 1; }
+
+$(EQ)/job.yaml: tools/eq_job.yaml $(EQ)/ref/ref.v $(EQ)/net/$(TOP).v $(FLOW)/synth/$(TOP).v
+	rm -rf $(EQ)/stages && cp -r $(FLOW)/synth/stages $(EQ)/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(realpath $(SLOW_LIB))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB))|' $< > $@
+
+eqcheck: $(EQ)/job.yaml
+	cd $$(realpath $(EQ)) && $(EQCHECK) --config job.yaml
