@@ -1,0 +1,24 @@
+# Pembroke-DSC
+# The tools that run each step, and their commands, are in tools/ (see tools/README.rst).
+
+TOP := pembroke_dsc
+SWEEP_WIDTH ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW := build/flow
+
+.PHONY: all ci synth cell-counts floorplan place timing picture check-floorplan eqcheck early bench-signoff clean-flow
+all: place timing check-floorplan
+
+# landing check: sources and testbench, the flow through placement with its checks, equivalence
+ci: bench-signoff place check-floorplan early eqcheck
+
+include tools/tools.mk
+
+synth: $(FLOW)/synth/$(TOP).v
+floorplan: $(FLOW)/1_floorplan.odb
+place: $(FLOW)/5_placed.def
+timing: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
+picture: $(FLOW)/layout_placed.png
+
+clean-flow:
+	rm -rf $(FLOW)
