@@ -136,5 +136,5 @@ $(EQ)/job.yaml: tools/eq_job.yaml $(EQ)/ref/ref.v $(EQ)/net/$(TOP).v $(FLOW)/syn
 	rm -rf $(EQ)/stages && cp -r $(FLOW)/synth/stages $(EQ)/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(realpath $(SLOW_LIB))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB))|' $< > $@
 
-eqcheck: $(EQ)/job.yaml
+equivalence: $(EQ)/job.yaml
 	cd $$(realpath $(EQ)) && $(EQCHECK) --config job.yaml
