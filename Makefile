@@ -6,11 +6,11 @@ SWEEP_WIDTH ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW := build/flow
 
-.PHONY: all ci synth cell-counts floorplan place timing picture check-floorplan eqcheck early bench-signoff clean-flow
+.PHONY: all ci synth cell-counts floorplan place timing picture check-floorplan equivalence early bench-signoff clean-flow
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
-ci: bench-signoff place check-floorplan early eqcheck
+ci: bench-signoff place check-floorplan early equivalence
 
 include tools/tools.mk
 
