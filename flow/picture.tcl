@@ -1,4 +1,6 @@
-# Picture of the placed block, macros and cells without the power grid
+# Picture of the placed block: macros, and the density of the placed cells
+# Cells drawn one by one make a picture of several hundred kB, so their density is shown in tiles
+# of 100 sites by 16 rows instead.
 
 source flow/config.tcl
 read_lef $tech_lef
@@ -6,14 +8,19 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $build_dir/5_placed.def
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX [expr {100 * $site_width}]
+gui::set_heatmap Placement GridY [expr {16 * $row_height}]
 
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDefUnits]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1400 $build_dir/layout_placed.png
+    -width 1200 $build_dir/layout_placed.png
 exit
