@@ -24,8 +24,11 @@ module dsc_classify (
   localparam logic signed [8:0] UPPER_NEVER = 9'sd255;
 
   logic [5:0]         level;
-  logic [7:1]         at_or_above;
+  logic [8:0]         at_or_above;
+  logic [7:0]         segment_hit;
   logic [2:0]         segment;
+  logic signed [8:0]  segment_lower;
+  logic signed [8:0]  segment_upper;
   logic signed [8:0]  residual;
 
   // stage 1 registers
@@ -46,6 +49,9 @@ module dsc_classify (
   // segment of the reference level
   assign level = in_ref[7:2];
 
+  assign at_or_above[0] = 1'b1;
+  assign at_or_above[8] = 1'b0;
+
   for (genvar boundary = 1; boundary < 8; boundary++) begin : g_boundary
     assign at_or_above[boundary] = {1'b0, level} >= active_boundary[boundary];
   end
@@ -54,6 +60,22 @@ module dsc_classify (
     segment = 3'd0;
     for (int boundary = 1; boundary < 8; boundary++) begin
       segment = segment + {2'd0, at_or_above[boundary]};
+    end
+  end
+
+  // The boundaries are in ascending order, so the compares form a thermometer code. Its edge picks
+  // the thresholds directly, without waiting for the segment count, which shortens the path from
+  // the set selected at a pass-2 sof.
+  for (genvar index = 0; index < 8; index++) begin : g_hit
+    assign segment_hit[index] = at_or_above[index] & ~at_or_above[index + 1];
+  end
+
+  always_comb begin
+    segment_lower = 9'sd0;
+    segment_upper = 9'sd0;
+    for (int index = 0; index < 8; index++) begin
+      segment_lower = segment_lower | (active_lower[index] & {9{segment_hit[index]}});
+      segment_upper = segment_upper | (active_upper[index] & {9{segment_hit[index]}});
     end
   end
 
@@ -66,8 +88,8 @@ module dsc_classify (
     stage_residual <= residual;
     if (cls_enable) begin
       stage_seg <= segment;
-      stage_lower <= active_lower[segment];
-      stage_upper <= active_upper[segment];
+      stage_lower <= segment_lower;
+      stage_upper <= segment_upper;
     end else begin
       stage_seg <= 3'd0;
       stage_lower <= LOWER_NEVER;

@@ -416,7 +416,9 @@ module dsc_config
       end else if (request_write) begin
         response_value <= local_read;
       end else begin
-        response_value <= local_capture | (answer_thresh ? thresh_read_data : 32'd0) | (answer_input ? input_read_data : 32'd0);
+        response_value <= local_capture
+                        | (answer_thresh ? thresh_read_data : 32'd0)
+                        | (answer_input ? input_read_data : 32'd0);
       end
     end
   end
