@@ -68,7 +68,7 @@ set edge_channel 80
 set centre_channel_min 600
 
 # Instance names of the macros give lane and bank: lane 0 is the north row, bank k is column k.
-set sram_name_pattern {lane\D*(\d).*bank\D*(\d)}
+set sram_name_pattern {bank_r(\d)_c(\d)}
 
 # Global routing cells are 15 met2 pitches square. A macro's pin edge 0.8 um past a cell boundary
 # routed where 2.5 and 3.6 um overflowed.
