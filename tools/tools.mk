@@ -31,7 +31,7 @@ $(LAYPNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; 
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(STAMPS)/%.sum
+.SECONDARY:
 FORCE:
 
 # run-time copy of the macro's view without its 0.04 ns slew limit
