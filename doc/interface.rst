@@ -350,6 +350,17 @@ Outcomes:
   beats), an unknown index or a write to a read-only register is refused with an error code and
   changes nothing.
 
+Further rules of the packet layer:
+
+- When a request has several faults, the error code is the first that applies in this order:
+  opcode, length, index, read-only.
+- A beat with both ``sof`` and ``eof`` inside an open packet discards the open packet and is itself
+  a discarded 1-beat packet, so ``PACKET_DROPS`` counts two.
+- A packet beat with neither ``sof`` nor ``eof`` outside a packet is ignored and not counted.
+- ``STATUS`` is read-only to writes (error code 3).
+- The data beat of a write response is the register read back after the write, so unused bits read
+  0.
+
 A response is always 3 beats, loaded into the east port registers at *W* + 6, *W* + 7 and *W* + 8
 for a request whose ``eof`` beat was sampled at *W*:
 
