@@ -139,10 +139,11 @@ after the ``eof`` beat until completion)         a ``sof`` among them opens no p
 pass-1 beat without an open pass (no ``sof``)    dropped; ``DROP_COUNT``, ``STATUS.PASS1_ORPHAN``
 pass-1 ``sof`` inside an open pass 1             the pass goes on counting into the same histogram
                                                  and the frame is marked invalid;
-                                                 ``STATUS.PASS1_RESTART``. Its turnaround runs and
-                                                 clears the histogram, but its set is not made
-                                                 pending and any pending set is discarded, so its
-                                                 pass 2 leaves unclassified
+                                                 ``STATUS.PASS1_RESTART``. ``MODE`` is not copied
+                                                 again. Its turnaround runs and clears the
+                                                 histogram, but when it completes its set is not
+                                                 made pending and any pending set is discarded, so
+                                                 its pass 2 leaves unclassified
 pass-2 ``sof`` with no pending set (turnaround   the whole pass, to its ``eof``, is unclassified even
 not complete, frame invalid, or set already      if a turnaround completes meanwhile;
 used by an earlier pass 2)                       ``STATUS.PASS2_UNCLASSIFIED``
@@ -152,7 +153,12 @@ pass-2 ``sof`` inside an open pass 2             starts a new pass: the pending 
 packet beat or pass-2 beat inside pass 1         handled normally; pass 1 stays open
 ===============================================  ======================================================
 
-A pass-1 beat is dropped whole: neither lane counts it, and ``FULL_SCALE_COUNT`` ignores it.
+A pass-1 beat is dropped whole: neither lane counts it, and ``FULL_SCALE_COUNT`` ignores it. A beat
+is defined by ``px_in_valid`` alone; the other inputs are of no concern while it is low.
+
+An event takes effect at the edge that samples the beat causing it. Outcomes that depend on the
+order of two events closer than 8 cycles apart (a register write and the ``sof`` or ``eof`` that copies
+it, or a read and the event it reports) are not specified further.
 
 Histogram hazards
 -----------------
@@ -218,7 +224,8 @@ Segments are numbered from 0 upwards in level order. Boundary B[i] (i = 1 to 7) 
 of segment i, or 64 where there are fewer segments. With a lone segment all boundaries are 64.
 
 Because lmin <= T < lmax at the start, and T' stays between the two side means, neither side is ever
-empty in practice. The checks for an empty side and the clamp keep the ranges ordered and disjoint
+empty in practice. The iteration moves the threshold in one direction only, so a split that reaches
+the limit is one that has not converged within it, not one that oscillates. The checks for an empty side and the clamp keep the ranges ordered and disjoint
 for any data.
 
 Thresholds
@@ -282,7 +289,10 @@ Index  Name                  Type  Reset         Contents
 =====  ====================  ====  ============  ===============================================
 
 The latest set is the set of the last completed turnaround of a valid frame, whether or not a pass 2
-has made it active yet. Before the first one the set reads as its reset values.
+has made it active yet. Before the first one the set reads as its reset values, and so do segments
+at or above ``SEG_COUNT`` (boundary 64, lower -256, upper 255, mean 0, sigma 0). ``STATE`` bit 3 stays
+set from the first activation until reset. ``FULL_SCALE_COUNT`` counts the pairs of both lanes,
+whatever the lane enables, and is loaded at each accepted pass-1 ``eof``, restarted frames included.
 
 ``STATUS`` bits (each set by the event, held until a read of ``STATUS`` clears it):
 
@@ -367,8 +377,8 @@ for a request whose ``eof`` beat was sampled at *W*:
 ========  ====================================================================
 Beat      Contents
 ========  ====================================================================
-header    bits 31:24 opcode | 0x80, bits 23:16 register index, bits 15:8 error
-          code, bits 7:0 zero
+header    bits 31:24 the received opcode | 0x80, bits 23:16 register index,
+          bits 15:8 error code, bits 7:0 zero
 data      the register's value for a read; for a write, the value written as
           the register now holds it; 0 when refused
 FCS       bits 15:0 FCS over the header and data beats, bits 31:16 zero
