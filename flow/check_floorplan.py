@@ -172,6 +172,33 @@ def wire_layers(wire):
     return layers
 
 
+def check_port_registers(block, settings, checker):
+    """The port registers' regions stand at the west and east edges, and hold their registers."""
+    dbu = block.getDefUnits()
+    core = block.getCoreArea()
+    reach = float(settings["port_register_reach"]) * dbu + 1
+    faults, counts = [], {}
+    for side in ("west", "east"):
+        region = block.findRegion(f"{side}_port_registers")
+        if not region:
+            faults.append(f"no {side} port register region")
+            continue
+        boxes = region.getBoundaries()
+        edge = [box for box in boxes if (box.xMin() - core.xMin() if side == "west" else core.xMax() - box.xMax()) <= 0
+                and box.xMax() - box.xMin() <= reach]
+        if len(edge) != len(boxes):
+            faults.append(f"{side} region is not within {settings['port_register_reach']} um of the edge")
+        insts = region.getRegionInsts()
+        counts[side] = len(insts)
+        for inst in insts:
+            box = inst.getBBox()
+            if not any(b.xMin() <= box.xMin() and box.xMax() <= b.xMax() and b.yMin() <= box.yMin() and box.yMax() <= b.yMax() for b in boxes):
+                faults.append(f"{inst.getName()} outside the {side} region")
+                break
+    checker.check("port registers", not faults and all(counts.values()),
+                  "; ".join(faults) or f"{counts.get('west')} west and {counts.get('east')} east port registers within {settings['port_register_reach']} um of their edge")
+
+
 def check_layers(block, settings, checker):
     low, high = settings["signal_layers"].split("-")
     tech = block.getTech()
@@ -286,6 +313,7 @@ def main():
     channel = check_macros(block, settings, macros, checker)
     check_keepouts(block, settings, macros, checker)
     check_pins(block, settings, channel, checker)
+    check_port_registers(block, settings, checker)
     check_layers(block, settings, checker)
     check_scan(block, settings, checker)
 

@@ -88,6 +88,12 @@ set west_pins_south {clk px_in_ref1 px_in_test1 scan_in[3] scan_in[2] scan_in[1]
 set east_pins_north {px_out_valid px_out_sof px_out_eof px_out_ref0 px_out_test0 px_out_seg0 px_out_flag0 px_out_excess0 rsp_valid rsp_sof rsp_eof scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 set east_pins_south {rsp_data px_out_ref1 px_out_test1 px_out_seg1 px_out_flag1 px_out_excess1 scan_out[3] scan_out[2] scan_out[1] scan_out[0]}
 
+# Port registers stand this close to the core edge, over the pins' span and a margin, and are
+# found up to this many gates from their ports.
+set port_register_reach 40
+set port_register_margin 20
+set port_logic_depth 2
+
 # taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

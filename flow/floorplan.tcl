@@ -182,6 +182,95 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/scan_swap.tcl
+
+# Port registers: the first registers behind each west input and the last ones before each east
+# output are held in regions at the pins, so that the ports' budgets stay with the outside and
+# the long wires fall between registers inside the block.
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] getName] in [dict values $::scan_flops]}]
+}
+
+proc registers_behind {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            lappend found $inst
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_behind [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc registers_before {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            lappend found $inst
+        } elseif {$depth > 0} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set reach [to_dbu $port_register_reach]
+foreach {side direction} {west INPUT east OUTPUT} {
+    set registers {}
+    set pin_y0 [$core yMax]
+    set pin_y1 [$core yMin]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL" || [regexp {^(clk|scan_clk|scan_en|scan_in|scan_out)} $name]} {
+            continue
+        }
+        if {$direction eq "INPUT"} {
+            set found [registers_behind [$bterm getNet] $port_logic_depth]
+        } else {
+            set found [registers_before [$bterm getNet] $port_logic_depth]
+        }
+        if {![llength $found]} {
+            error "floorplan: no register within $port_logic_depth gates of port $name"
+        }
+        lappend registers {*}$found
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y0 [expr {min($pin_y0, [$box yMin])}]
+        set pin_y1 [expr {max($pin_y1, [$box yMax])}]
+    }
+    set registers [lsort -unique $registers]
+    set margin [to_dbu $port_register_margin]
+    if {$side eq "west"} {
+        set x0 [$core xMin]
+        set x1 [expr {[$core xMin] + $reach}]
+    } else {
+        set x0 [expr {[$core xMax] - $reach}]
+        set x1 [$core xMax]
+    }
+    set region [odb::dbRegion_create $block ${side}_port_registers]
+    odb::dbBox_create $region $x0 [expr {$pin_y0 - $margin}] $x1 [expr {$pin_y1 + $margin}]
+    $region setRegionType INCLUSIVE
+    foreach inst $registers {
+        $region addInst $inst
+    }
+    puts "floorplan: [llength $registers] port registers held within [format %.0f $port_register_reach] um of the $side edge"
+}
+
 source flow/pdn.tcl
 check_power_grid -net VPWR
 check_power_grid -net VGND
