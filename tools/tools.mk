@@ -102,6 +102,12 @@ $(FLOW)/timing_%.txt: $(STAMPS)/timing_%.sum
 	MODE=$* $(LAYPNR) flow/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -40 $(LOGS)/timing_$*.log; exit 1; }
 	@sed -n '2,3p' $@
 
+# global routing of the placed design, for crowding at the channel mouths
+$(FLOW)/congestion.log: flow/congestion.tcl $(FLOW_INPUTS) $(FLOW)/5_placed.odb
+	$(LAYPNR) flow/congestion.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -h -A10 'GRT-0096' $@ || true
+	@grep -h 'GRT-9011' $@ || true
+
 # picture of the placed block
 $(FLOW)/layout_placed.png: flow/picture.tcl flow/config.tcl $(FLOW)/5_placed.def
 	@mkdir -p $(LOGS)
