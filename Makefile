@@ -6,7 +6,7 @@ SWEEP_WIDTH ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW := build/flow
 
-.PHONY: all ci synth cell-counts floorplan place timing picture check-floorplan equivalence early bench-signoff clean-flow
+.PHONY: all ci synth cell-counts floorplan place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
@@ -19,6 +19,7 @@ floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/5_placed.def
 timing: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
 picture: $(FLOW)/layout_placed.png
+congestion: $(FLOW)/congestion.log
 
 clean-flow:
 	rm -rf $(FLOW)

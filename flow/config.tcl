@@ -63,6 +63,9 @@ set row_height 2.72
 set column_channel 120
 set end_channel_min 100
 
+# The channel mouths get no placement blockages: global routing of the placed block (make
+# congestion) finds no overflow there, and its tightest tile lies in the centre logic.
+
 # north and south channels to the port-0 pins; the centre channel takes the rest of the height
 set edge_channel 80
 set centre_channel_min 600
