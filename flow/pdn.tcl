@@ -1,12 +1,12 @@
 # Power grid: met1 rails, met4 and met5 straps, met5 over the macros joined to their met4 rings
 #
-# The block takes about 60 mW in its cells and 6 mW in each macro, some 110 mW or 60 mA at 1.8 V,
-# so 0.01 mA per 1,000 um2 on average. Fed at both ends of a 3.5 mm met5 strap (1.6 um wide,
-# 0.018 ohm/um), a strap every 27.2 um drops J x pitch x r x L^2 / 8 = 7 mV, 0.4% of the supply.
-# Between two met5 straps a met4 strap every 55.2 um drops under 0.01 mV, and a met1 rail between
-# two met4 straps under 0.01 mV. Twice the average density in the centre channel still leaves the
-# drop under 1%, within the 3% per rail, so the met4 pitch is set by the signal tracks it takes
-# (3% of met4) rather than by current.
+# We allow 60 mW for the cells, several times what the placed design shows at default activity
+# before its clock tree, and 6 mW for each macro: 110 mW, or 60 mA at 1.8 V, which is 0.01 mA per
+# 1,000 um2 of the 5.8 mm2 core. A 1.6 um met5 strap (0.018 ohm/um) every 27.2 um, fed at both ends
+# of its 3.4 mm, drops J x pitch x r x L^2 / 8 = 7 mV, 0.4% of the supply. Between two met5 straps
+# a 1.6 um met4 strap every 55.2 um drops under 0.01 mV, and so does a met1 rail between two met4
+# straps. The drop stays under 1% with twice the density in the centre channel, within the 3% per
+# rail, so the met4 pitch is set by the tracks that it takes from signals (about a tenth of met4).
 
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
 add_global_connection -net VPWR -pin_pattern {^VPB$}
