@@ -60,7 +60,7 @@ $(FLOW)/synth_width%/$(TOP).v: $(STAMPS)/synth_width%.sum
 	$(GATESYN) tools/synth.tcl $(@D) $* $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/synth_width$*.log 2>&1 || { tail -40 $(LOGS)/synth_width$*.log; exit 1; }
 
 cell-counts: $(FLOW)/synth_width8/$(TOP).v $(FLOW)/synth_width4/$(TOP).v
-	@for width in 8 4; do printf 'SWEEP_WIDTH=%s: ' $$width; grep -h 'FLOW-040' $(LOGS)/synth_width$$width.log; done
+	@for width in 8 4; do printf 'SWEEP_WIDTH=%s: ' $$width; grep -h '\[FLOW-040\]' $(LOGS)/synth_width$$width.log; done
 
 # layout stages, each from the database of the one before
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_INPUTS) $(FLOW)/synth/$(TOP).v FORCE
