@@ -1,4 +1,4 @@
-# Clocks, electrical limits and derates of pembroke_dsc, shared by every mode
+# Clocks, electrical limits and derates of pembroke_dsc, common to every mode
 
 # clk
 create_clock -name clk -period 12.82 [get_ports clk]
