@@ -11,6 +11,8 @@ set report [open $build_dir/timing_$mode.txt w]
 puts $report "mode $mode, slow corner, placed"
 puts $report "worst setup slack [format %.3f [worst_slack -max]] ns"
 puts $report "total negative slack [format %.3f [total_negative_slack -max]] ns"
+puts $report "pins over their slew, capacitance and fanout limits\
+    [sta::max_slew_violation_count], [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
 puts $report ""
 
 # worst endpoints with their logic depth, buffers and inverters counted apart
