@@ -100,7 +100,7 @@ $(STAMPS)/timing_%.sum: flow/report_timing.tcl $(FLOW_INPUTS) constraints/%.sdc 
 $(FLOW)/timing_%.txt: $(STAMPS)/timing_%.sum
 	@mkdir -p $(LOGS)
 	MODE=$* $(LAYPNR) flow/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -40 $(LOGS)/timing_$*.log; exit 1; }
-	@sed -n '2,3p' $@
+	@sed -n '2,4p' $@
 
 # global routing of the placed design, for crowding at the channel mouths
 $(FLOW)/congestion.log: flow/congestion.tcl $(FLOW_INPUTS) $(FLOW)/5_placed.odb
