@@ -6,7 +6,7 @@ SWEEP_WIDTH ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW := build/flow
 
-.PHONY: all ci synth cell-counts floorplan place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
+.PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
@@ -16,6 +16,9 @@ include tools/tools.mk
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/1_floorplan.odb
+scan-chains: $(FLOW)/2_scan.odb
+global-place: $(FLOW)/3_global_place.odb
+repair: $(FLOW)/4_repair.odb
 place: $(FLOW)/5_placed.def
 timing: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
 picture: $(FLOW)/layout_placed.png

@@ -8,3 +8,4 @@ buffer_ports -inputs -outputs
 repair_design
 
 write_db $build_dir/4_repair.odb
+write_def $build_dir/4_repair.def

@@ -94,3 +94,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_file
 
 write_db $build_dir/2_scan.odb
+write_def $build_dir/2_scan.def
