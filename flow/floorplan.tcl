@@ -3,7 +3,6 @@
 source flow/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
