@@ -703,7 +703,8 @@ module pembroke_dsc_tb;
       fail_now($sformatf("%s (%0d errors)", first_error, error_count));
     end
 
-    // The figures are taken from the workload run; other runs print them as notes.
+    // Throughput is a figure of the sustained workload only. Turnaround and latency are
+    // figures of every run, so their spread over the runs is reported as well.
     prefix = (test_name == "workload") ? "FIGURE " : "note: ";
     if (pass1_best_cycles > 0) begin
       pairs_per_cycle = 2.0 * pass1_best_beats / pass1_best_cycles;
@@ -716,10 +717,10 @@ module pembroke_dsc_tb;
       $display("%spairs_per_cycle %0.3f", prefix, pairs_per_cycle);
     end
     if (turnaround_max >= 0) begin
-      $display("%sturnaround_cycles %0d", prefix, turnaround_max);
+      $display("FIGURE turnaround_cycles %0d", turnaround_max);
     end
     if (latency_max >= 0) begin
-      $display("%slatency_cycles %0d", prefix, latency_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
     end
     $display("BENCH PASS");
     $finish;

@@ -45,26 +45,43 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     port1_select = 1'b0;
     port0_time = -1.0;
     port1_time = -2.0;
+  end
+
+  // Each port is one process: inputs registered at the rising edge, read data held, then
+  // unknown, then valid after the falling edge.
+  initial begin
     dout0 = $urandom();
+    forever begin
+      @(posedge clk0);
+      port0_select = (csb0 === 1'b0);
+      port0_write = (web0 === 1'b0);
+      port0_mask = wmask0;
+      port0_addr = addr0;
+      port0_data = din0;
+      port0_time = $realtime;
+      #(HOLD_NS);
+      dout0 = $urandom();
+      @(negedge clk0);
+      if (port0_select && !port0_write) begin
+        dout0 = memory[port0_addr];
+      end
+    end
+  end
+
+  initial begin
     dout1 = $urandom();
-  end
-
-  // inputs registered at the rising edge
-  always @(posedge clk0) begin
-    port0_select = (csb0 === 1'b0);
-    port0_write = (web0 === 1'b0);
-    port0_mask = wmask0;
-    port0_addr = addr0;
-    port0_data = din0;
-    port0_time = $realtime;
-    dout0 <= #(HOLD_NS) $urandom();
-  end
-
-  always @(posedge clk1) begin
-    port1_select = (csb1 === 1'b0);
-    port1_addr = addr1;
-    port1_time = $realtime;
-    dout1 <= #(HOLD_NS) $urandom();
+    forever begin
+      @(posedge clk1);
+      port1_select = (csb1 === 1'b0);
+      port1_addr = addr1;
+      port1_time = $realtime;
+      #(HOLD_NS);
+      dout1 = $urandom();
+      @(negedge clk1);
+      if (port1_select) begin
+        dout1 = memory[port1_addr];
+      end
+    end
   end
 
   // The macro reads port 1 and writes port 0 in the same half cycle, so a read of the word
@@ -92,19 +109,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
           end
         end
       end
-    end
-  end
-
-  // read data after the falling edge
-  always @(negedge clk0) begin
-    if (port0_select && !port0_write) begin
-      dout0 <= memory[port0_addr];
-    end
-  end
-
-  always @(negedge clk1) begin
-    if (port1_select) begin
-      dout1 <= memory[port1_addr];
     end
   end
 
