@@ -23,23 +23,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.82, "target_ns": 12.82},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.82,
+      "target_ns": 12.82
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pembroke_dsc_tb",
-    "files": ["tb/pembroke_dsc_tb.sv"],
+    "files": [
+      "tb/pembroke_dsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hazards", "+test=saturation", "+test=packets", "+test=order", "+test=segments", "+test=worstcase", "+test=reset", "+test=random_reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=saturation",
+      "+test=packets",
+      "+test=order",
+      "+test=segments",
+      "+test=worstcase",
+      "+test=reset",
+      "+test=random_reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dsc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SDLC and HDLC frames, section 7.2, SDLC Frame"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SDLC and HDLC frames, section 7.2, SDLC Frame"
+    ]
+  }
 }

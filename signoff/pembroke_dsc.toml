@@ -24,3 +24,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The memory's typical-only view limits its address and mask pins to 0.04 ns of slew, which no
+# kit cell meets at the slow corner; they are held to the SDC's limit instead.
+[[timing.macro_pin]]
+name = ["u_bank_r*_c*.u_memory.u_sram/addr0*", "u_bank_r*_c*.u_memory.u_sram/addr1*", "u_bank_r*_c*.u_memory.u_sram/wmask0*"]
+reason = "the memory view's 0.04 ns input slew limit is below any kit driver's reach; the SDC's limit applies"
