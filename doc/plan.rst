@@ -1,0 +1,195 @@
+Pembroke-DSC design plan
+========================
+
+Pembroke-DSC is the die-to-die segment classifier of one sensor tap of the darkfield inspector's
+detection ASIC. It histograms reference against test gray level on pass 1 of a frame, derives up to
+eight reference-level segments with a lower and an upper residual threshold each, and classifies
+every pixel pair of pass 2. The ASIC places four copies. The block is flat, on sky130hd, clocked at
+78 MHz (12.82 ns), with eight 512 x 32 two-port memories (sky130_sram_2kbyte_1rw1r_32x512_8) for the
+two copies of the 64 x 64 histogram. What the ports and registers do is in the Pembroke-DSC interface
+specification; this document covers how the block is built: units, memories, floorplan, clocking,
+power and the budgets behind them.
+
+Data flow
+---------
+
+Two pixel pairs arrive in every cycle at the west edge. On pass 1 each lane quantizes its pair to
+64 levels (the upper 6 bits) and sends one histogram update per cycle along its own row of four
+memory banks. Each bank holds two 16-bit bins per word, so one copy of the histogram is
+64 x 64 x 16 bits = 64 kbit, four memories. Lane 0 owns the north row (copy 0) and lane 1 the south
+row (copy 1).
+
+A bin {reference level, test level} lives in bank test[2:1], half word test[0], at word address
+{reference[5:0], test[5:3]}. One word address therefore holds eight consecutive test levels of one
+reference level across the four banks of a row, which is what the sweep reads in one cycle.
+
+In the turnaround the sweep reads both copies, adds them column by column and feeds the sums to the
+multiply array and the marginal at the die centre. The thresholding engine segments the marginal and
+turns the per-segment sums into thresholds. On pass 2 each pair crosses the block west to east in 5
+cycles and is classified at the centre with the active threshold set.
+
+Units
+-----
+
+=====================  =====  ============================================================
+Module                 Count  Role
+=====================  =====  ============================================================
+``dsc_input``          1      port registers, quantization, pass-1 acceptance, packet steering
+``dsc_lane_feed``      2      balanced broadcast of a lane's updates and the sweep commands
+``dsc_hist_bank``      8      one memory with its read-modify-write loop and forwarding
+``dsc_sram_512x32``    8      memory wrapper; chip selects off while ``scan_en`` is high
+``dsc_column_merge``   4      adds copy 0 and copy 1 of two bins per column (17 bits)
+``dsc_sweep``          1      sweep addresses, multiply array, segment sums, marginal build
+``dsc_marginal``       1      64 x 23-bit marginal in gated flops
+``dsc_thresh``         1      frame sequencer, segmentation, thresholds, set buffers
+``dsc_divider``        1      sequential restoring divider, shared
+``dsc_sqrt``           1      sequential square root
+``dsc_classify``       2      per-lane pass-2 classifier, two stages
+``dsc_config``         1      packet parser, CRC check, registers, status, responses
+``dsc_crc16``          2      CRC-16-CCITT of 32 bits per cycle
+``dsc_output``         1      east port registers
+``dsc_reset``          1      reset port register and regional copies
+``dsc_clock_gate``     n      sky130_fd_sc_hd__sdlclkp wrapper
+``dsc_clock_mux``      1      functional and shift clock mux
+=====================  =====  ============================================================
+
+The read-modify-write loop
+--------------------------
+
+An update read is issued to port 1 at edge *k*, the word is captured in the bank's read register at
+*k* + 1, and the new count is written through port 0 at *k* + 2 with a 2-byte mask. The macro writes
+at the falling edge after capture, and a port-1 read of a word at the edge that captures a write of
+the same word returns an undefined word. So the bank forwards whole words from a two-entry shift
+register of {valid, word address, word} that moves every cycle, and holds port 1 off on a
+distance-2 match. The loop from the read register to ``din0`` is a one-hot word select, a 16-bit
+increment, saturation at 0xFFFF and the wire round the memory. A clear writes zero and enters the
+shift register as an invalid entry, so no count is forwarded across a clear or a reset.
+
+Sizes
+-----
+
+The main sizes follow from the specification:
+
+- Histogram: 2 copies x 4096 bins x 16 bits = 128 kbit in 8 memories of 16 kbit.
+- Merged count: 16 + 1 = 17 bits. Marginal entry: 64 bins x 2 copies x 65,535 < 2^23, so 23 bits.
+- N: at most 4096 x 2 x 65,535 < 2^30. S1: |d| <= 63 adds 6 bits and a sign, 36 bits. S2: d^2 <= 3969
+  adds 12 bits, 41 bits (both bounds rounded up).
+- Sweep: 512 word addresses at 8 bins a cycle, 528 cycles with the pipeline; 1,040 at width 4.
+
+Sweep width
+~~~~~~~~~~~
+
+``SWEEP_WIDTH`` is 8. The first synthesis of the whole RTL counted 24,571 cells at width 8 and 23,825
+at width 4 (runs/ records the run). The saving at width 4 is about 750 cells, far below the 6,000
+estimated, and width 8 lies nearer the 38,000-cell estimate, so the block is built at width 8.
+
+Turnaround
+~~~~~~~~~~
+
+At width 8 the worst case is 16 (drain) + 528 (sweep A) + 60 + 11 x 203 (segmentation at the
+iteration clamp) + 528 (sweep B) + 512 (thresholds) = 3,877 cycles, within the 4,000 that the
+specification allows. An iteration at level *L* is a 16-cycle scan of the marginal at four entries a
+cycle, 4 cycles of pipeline, a 10-cycle divide for each of the two sides of its 2^(L-1) splits and 1
+cycle for the new thresholds: 41, 61 and 101 cycles, 203 for all three levels. At width 4 the sweeps
+take 1,040 cycles each and the clamp is 6, for 3,886 cycles.
+
+Clocking
+--------
+
+``clk`` (12.82 ns) and ``scan_clk`` (40 ns) enter at the middle of the west edge and meet at
+``dsc_clock_mux``, whose select is ``scan_en``. The two clocks never run together, so they are
+exclusive groups behind the mux. One tree from the mux output reaches every flop, both clock pins of
+each memory and the clock gates. The constraints hold ``scan_en`` by case analysis in each mode: 0 in
+``func``, 1 in ``shift``.
+
+``scan_en`` is the one input that is not registered, because it selects the clock of the port
+registers. It fans out through a buffer tree to the mux select, every scan flop's enable, every clock
+gate's test enable and the memories' chip-select forcing.
+
+Clock gates (sky130_fd_sc_hd__sdlclkp, test enable tied to ``scan_en``) sit on the marginal entries,
+the segment statistics, the threshold registers, the configuration registers and the sweep datapath.
+Every gate whose registers are reset is open while the internal reset is asserted.
+
+Reset
+-----
+
+``rst_n`` is registered at the west edge and copied by one registered stage into each region (west,
+north row, south row, centre, east), so the internal reset follows the pin by two cycles. Control
+flops are reset; datapath flops and the memories are not, and the banks clear all 512 words after
+every reset.
+
+Floorplan
+---------
+
+Utilization is counted as sign-off counts it: standard cells, taps and macros over the core area.
+
+- The eight macros measure 683.10 x 416.54 um each, 2.276 mm2 together.
+- At 46% utilization with the first placement's cells and taps, the core is 3,390.66 x 1,697.28 um
+  (5.755 mm2), and the die 3,399.86 x 1,708.16 um, close to 2:1 with the long axis west to east.
+- The macros stand in two rows of four. The north row is lane 0, mirrored (MX) so that port 1 faces
+  south; the south row is lane 1, unmirrored, port 1 facing north. Column *k* holds bank *k* of both
+  copies.
+- The macro's pins are not all on its port-1 edge: csb1 and addr1[6:2] are on its east edge,
+  addr1[8:7] and the port-0 data, mask and low address on the port-0 edge, and the rest of port 0 on
+  its west edge. So the vertical channels between columns carry the east-edge pins of one column and
+  the west-edge pins of the next, and the loop wire from the read register to din0 is budgeted at
+  1,200 um.
+- Channels: 120 um between columns, about 149 um at the west and east ends, about 84 um along the
+  north and south core edges for the port-0 pins, and 695 um in the centre between the rows.
+- Along the centre channel from west to east lie the port registers, input stage and reset at the
+  west end, the bank logic on each macro's port-1 edge, the column merges between the two banks of a
+  column, the multiply array, marginal, thresholding engine, configuration and classifiers in the
+  middle, and the output port registers at the east end. The port registers are held in regions
+  within 40 um of their pins.
+- Signal pins are on met3 on the west and east edges inside the centre channel, the clocks at its
+  middle. The north and south edges carry no signal pins.
+- Each macro's port-1 edge lies 0.8 um past a 6.9 um global-routing boundary, and its west edge on
+  the met4 pitch.
+
+Power grid
+----------
+
+Signals use met1 to met4. The grid has met1 rails, 1.6 um met4 straps every 55.2 um and 1.6 um met5
+straps every 27.2 um; the met5 straps cross the macros and drop onto their met4 rings, and they are
+the block's supply pins. We allow 60 mW for the cells and 6 mW for each macro, 110 mW or 60 mA at
+1.8 V. A met5 strap fed along its length carries that current over 27.2 um of width, and the drop in
+met4 and the rails between straps stays well under 1%, within the 3% per rail of the specification.
+The pitch of met4 is set by the routing tracks it takes (about a tenth of met4) rather than by drop.
+
+Timing budgets
+--------------
+
+At ss, 1.60 V, 100 C with 0.38 ns setup uncertainty, 5% derates on cells and nets and 10% on the
+typical-only macros:
+
+======================================  =====================================================
+Path                                    Budget and design
+======================================  =====================================================
+macro ``dout1`` to read register        data after the falling edge plus 0.58 ns, about 5 ns
+                                        of slack
+read register to ``din0``               one-hot select, increment, saturation and 1,200 um,
+                                        about 6 ns
+west port register to centre            one repeater stage over 1.7 mm
+multiply array                          17 x 12 products and an 8-way sum in four stages
+input ports (5.1 ns outside)            registered at the pin
+output ports (6.4 ns outside)           registered at the pin
+======================================  =====================================================
+
+Scan
+----
+
+Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp), swapped in after the floorplan. Eight chains
+from ``scan_in[7:0]`` to ``scan_out[7:0]`` are stitched by location from west to east after a first
+global placement and balanced in length. In the RTL ``scan_out`` is tied low and ``scan_in`` is read by
+nothing; the layout connects both.
+
+Spare cells and the late changes
+--------------------------------
+
+Both late changes are designed in. Change A adds a term to each lane's update enable in
+``dsc_input``, where the full-scale detect already is, controlled by the ``MODE`` spare bit, which is
+held in a flop and copied at each pass-1 ``sof``. Change B ORs the eight banks' saturation events
+(``sat_event`` in each bank) into a sticky ``STATUS`` bit at the centre. Spare groups of 4 NAND2, 4
+NOR2, 4 inverters, 2 mux2, 2 scan flops and a tie cell are placed on a grid so that no cell is more
+than 150 um from one and so that they are at least 3% of all placed instances (about 170 groups with
+the taps counted).
