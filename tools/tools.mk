@@ -10,6 +10,8 @@ SIGNOFF := signoff
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := $(FLOW)/lib/$(SRAM)_TT_1p8V_25C.lib
+KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LEF := $(FLOW)/lib/$(SRAM).lef
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
@@ -23,11 +25,13 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# laypnr runs one stage script; its log is shown if it fails.
+# laypnr runs one stage script; its log is shown if it fails, and its wall time is kept.
 define layout
 @mkdir -p $(LOGS)
+@date +%s > $(LOGS)/$(1).began
 $(LAYPNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
-@grep -h '^floorplan:\|^scan:\|GPL-1019\|RSZ-003[4689]\|RSZ-002[78]\|LPN-0001' $(LOGS)/$(1).log || true
+@echo $$(( $$(date +%s) - $$(cat $(LOGS)/$(1).began) )) > $(LOGS)/$(1).seconds
+@grep -h '^floorplan:\|^scan:\|^spares:\|^route:\|^global route:\|^stage:\|GPL-1019\|RSZ-003[4689]\|RSZ-002[78]\|LPN-0001' $(LOGS)/$(1).log || true
 endef
 
 .PHONY: FORCE
@@ -39,8 +43,14 @@ $(SRAM_LIB): $(KIT_SRAM_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
+# Run-time copy of the macro's abstract with a gate area on every input pin. The kit's abstract has
+# no antenna figures, so nets into the macro would go unprotected.
+$(SRAM_LEF): $(KIT_SRAM_LEF)
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 FLOW_SDC := constraints/flow.sdc
-FLOW_INPUTS := flow/config.tcl flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(SRAM_LIB)
+FLOW_INPUTS := flow/config.tcl flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(SRAM_LIB) $(SRAM_LEF)
 
 # synthesis, and the cell counts at sweep widths 8 and 4
 $(STAMPS)/synth.sum: STAMP_WORDS = SWEEP_WIDTH=$(SWEEP_WIDTH)
@@ -92,6 +102,99 @@ $(STAMPS)/detail_place.sum: flow/detail_place.tcl $(FLOW_INPUTS) $(FLOW)/4_repai
 
 $(FLOW)/5_placed.odb $(FLOW)/5_placed.def $(FLOW)/5_placed.v &: $(STAMPS)/detail_place.sum
 	$(call layout,detail_place)
+
+# stages after placement, each with both corners loaded
+ROUTE_INPUTS := $(FLOW_INPUTS) flow/config_route.tcl flow/load.tcl flow/report_stage.tcl
+
+$(STAMPS)/spares.sum: flow/spares.tcl $(ROUTE_INPUTS) $(FLOW)/5_placed.odb FORCE
+	$(stamp)
+
+$(FLOW)/6_spares.odb: $(STAMPS)/spares.sum
+	$(call layout,spares)
+
+$(STAMPS)/cts.sum: flow/cts.tcl $(ROUTE_INPUTS) $(FLOW)/6_spares.odb FORCE
+	$(stamp)
+
+$(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
+	$(call layout,cts)
+
+$(STAMPS)/global_route.sum: flow/global_route.tcl $(ROUTE_INPUTS) $(FLOW)/7_cts.odb FORCE
+	$(stamp)
+
+$(FLOW)/8_global_route.odb: $(STAMPS)/global_route.sum
+	$(call layout,global_route)
+
+$(STAMPS)/route.sum: flow/route.tcl $(ROUTE_INPUTS) $(FLOW)/8_global_route.odb FORCE
+	$(stamp)
+
+$(FLOW)/9_route.odb: $(STAMPS)/route.sum
+	$(call layout,route)
+
+$(STAMPS)/fill.sum: flow/fill.tcl $(ROUTE_INPUTS) $(FLOW)/9_route.odb FORCE
+	$(stamp)
+
+$(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).odb $(FLOW)/final/$(TOP).v &: $(STAMPS)/fill.sum
+	$(call layout,fill)
+
+# GDS of the routed block, merged with the layouts of the cells and the macros by KLayout
+KLAYOUT := klayout -zz
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+$(FLOW)/final/$(TOP).gds: flow/stream.py $(FLOW)/final/$(TOP).def $(SRAM_LEF)
+	@mkdir -p $(LOGS)
+	$(KLAYOUT) -r flow/stream.py -rd source=$(FLOW)/final/$(TOP).def -rd target=$@ -rd tech=$(PLATFORM)/sky130hd.lyt \
+	    -rd lefs="$(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
+	    -rd cells="$(CELL_GDS) $(SRAM_GDS)" > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+	@tail -1 $(LOGS)/stream.log
+
+# picture of the routed block
+$(FLOW)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW)/final/$(TOP).def
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+
+# Hand-off views. Each corner's timing view and parasitics, and each mode's constraints, are
+# written in a session of their own.
+VIEWS := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+    $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(ROUTE_INPUTS) constraints/func.sdc $(FLOW)/final/$(TOP).odb
+	@mkdir -p $(VIEWS) $(LOGS)
+	CORNER=$* VIEWS=$(VIEWS) $(LAYPNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.sdc: flow/views_mode.tcl $(ROUTE_INPUTS) constraints/%.sdc $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+	MODE=$* VIEWS=$(VIEWS) $(LAYPNR) flow/views_mode.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: flow/views_block.tcl $(ROUTE_INPUTS) $(FLOW)/final/$(TOP).odb
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEWS=$(VIEWS) $(LAYPNR) flow/views_block.tcl > $(LOGS)/views_block.log 2>&1 || { tail -20 $(LOGS)/views_block.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# sign-off's timing and layout checks on the routed block
+signoff-layout: $(FLOW)/final/$(TOP).gds
+	$(SIGNOFF) run -j 8 signoff/$(TOP).toml --only timing,layout --out build/signoff_layout
+
+# one line of figures for each stage, with its wall time
+STAGES := floorplan:1_floorplan scan_chains:2_scan global_place:3_global_place repair:4_repair \
+    detail_place:5_placed spares:6_spares cts:7_cts global_route:8_global_route route:9_route fill:10_fill
+
+$(FLOW)/reports/%.txt: flow/report_early.tcl $(ROUTE_INPUTS) $(FLOW)/%.odb
+	@mkdir -p $(LOGS)
+	STAGE=$* $(LAYPNR) flow/report_early.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -20 $(LOGS)/report_$*.log; exit 1; }
+
+$(FLOW)/summary.txt: $(foreach stage,1_floorplan 2_scan 3_global_place 4_repair 5_placed,$(FLOW)/reports/$(stage).txt) \
+        $(FLOW)/final/$(TOP).def
+	@for pair in $(STAGES); do \
+	    printf '%s seconds %s\n' "$$(cat $(FLOW)/reports/$${pair#*:}.txt)" "$$(cat $(LOGS)/$${pair%%:*}.seconds 2>/dev/null || echo -)"; \
+	done > $@
+	@cat $@
 
 # setup timing of each mode on the placed design
 $(STAMPS)/timing_%.sum: flow/report_timing.tcl $(FLOW_INPUTS) constraints/%.sdc $(FLOW)/5_placed.odb FORCE
