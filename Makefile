@@ -7,6 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW := build/flow
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
+.PHONY: spares cts global-route route fill gds layout picture-routed views summary signoff-layout
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
@@ -23,6 +24,16 @@ place: $(FLOW)/5_placed.def
 timing: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
 picture: $(FLOW)/layout_placed.png
 congestion: $(FLOW)/congestion.log
+spares: $(FLOW)/6_spares.odb
+cts: $(FLOW)/7_cts.odb
+global-route: $(FLOW)/8_global_route.odb
+route: $(FLOW)/9_route.odb
+fill: $(FLOW)/final/$(TOP).def
+gds: $(FLOW)/final/$(TOP).gds
+layout: gds summary
+picture-routed: $(FLOW)/layout_routed.png
+views: $(VIEW_FILES)
+summary: $(FLOW)/summary.txt
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -11,8 +11,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The kit's abstract of the macro states no gate area on its inputs, so antenna repair would leave
+# the nets into it unprotected. The flow reads a copy that gives each input pin 0.06 um2.
+set sram_lef $build_dir/lib/$sram_master.lef
 
 # The kit's macro view limits three of its input buses to 0.04 ns of slew, which no cell meets at the
 # slow corner, so the flow reads a copy without that limit and the SDC sets one of its own.

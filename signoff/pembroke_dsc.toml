@@ -6,8 +6,11 @@ synth = "build/flow/synth/pembroke_dsc.v"
 def = "build/flow/final/pembroke_dsc.def"
 gds = "build/flow/final/pembroke_dsc.gds"
 
+# The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
+# which the kit's abstract leaves out, so that the antenna check protects the nets into it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[mode]]

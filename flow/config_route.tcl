@@ -1,0 +1,67 @@
+# Settings of the stages after placement: spare cells, clock tree, routing, fill and views
+
+# corners
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set corner_libs [dict create slow $slow_lib fast $fast_lib]
+
+# Extraction uses the kit's rules as sign-off does: the widest wires at the slow corner and the
+# narrowest at the fast one. The rules hold no via resistance, so the kit's figures (ohms a cut) are
+# set on the technology.
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rcx [dict create slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
+    fast $rcx_dir/rules.openrcx.sky130A.min.calibre \
+    typical $rcx_dir/rules.openrcx.sky130A.nom.calibre]
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# spare cells
+set spare_prefix spare
+set spare_group {
+    nand2 sky130_fd_sc_hd__nand2_1 4
+    nor2 sky130_fd_sc_hd__nor2_1 4
+    inv sky130_fd_sc_hd__inv_1 4
+    mux2 sky130_fd_sc_hd__mux2_1 2
+    flop sky130_fd_sc_hd__sdfxtp_1 2
+    tie sky130_fd_sc_hd__conb_1 1
+}
+
+# Every cell must lie within 150 um of a group. Groups are spread until every site of the rows is
+# within this distance of a group centre along x plus y, which leaves room for the group's own spread.
+set spare_reach 135.0
+
+# Spares must be 3% of the placed instances at the end. The clock tree, hold repair and antenna
+# diodes still add cells, so the grid is made fine enough for this share of the instances now.
+set spare_share 0.036
+
+# width of a group's block of cells before it is legalized
+set spare_block_width 22.0
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.15
+set clock_max_slew 0.2
+
+# timing repair: hold is aimed past zero at the fast corner for the extracted wires to come
+set setup_margin 0.05
+set hold_margin 0.12
+
+# routing
+set global_route_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_ratio_margin 30
+set diode_cell sky130_fd_sc_hd__diode_2
+set route_threads 8
+
+# Decap: the cells switch about P / (V^2 f) = 0.11 W / (1.8 V^2 x 78 MHz) = 440 pF a cycle, and
+# about as much again is added beside them. Each cell's capacitance is its gate area (1.42 um of
+# width) at 8.4 fF/um2, in pF.
+set decap_target 450
+set decap_cells {
+    sky130_fd_sc_hd__decap_12 0.0565
+    sky130_fd_sc_hd__decap_8 0.0345
+    sky130_fd_sc_hd__decap_6 0.0235
+    sky130_fd_sc_hd__decap_4 0.0125
+    sky130_fd_sc_hd__decap_3 0.0070
+}
+
+# fill
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,48 @@
+# Global routing, timing repair on the routes, and antenna repair
+
+set start_stage 7_cts
+set ::clock_tree_built 1
+source flow/load.tcl
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Tracks that detailed routing can really use, lowest layers cut most, as the router's own setting
+# and not the placer's.
+dict for {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow against the adjusted capacity, from the router's final report
+proc route_overflow {command} {
+    with_output_to_variable log {uplevel #0 $command}
+    puts $log
+    set overflow -
+    regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow
+    return $overflow
+}
+
+set overflow [route_overflow {global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt}]
+puts "global route: overflow $overflow"
+
+# repair on the routes, then the new cells are placed and their nets routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# The macro's inputs now carry a gate area, so their nets are judged too.
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_ratio_margin
+set antennas [check_antennas]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_stage 8_global_route [dict create overflow $overflow]
+write_db $build_dir/8_global_route.odb
+write_def $build_dir/8_global_route.def
