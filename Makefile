@@ -8,10 +8,19 @@ FLOW := build/flow
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
 .PHONY: spares cts global-route route fill gds layout picture-routed views summary signoff-layout
+.PHONY: checks scan-sim xsim check-spares clock-report
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
 ci: bench-signoff place check-floorplan early equivalence
+
+# The project's own checks run on the final layout, or on an earlier stage named on the command
+# line. A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
+CHECKS := build/checks
+CHECK_NETLIST ?= $(FLOW)/final/$(TOP).v
+CHECK_DEF ?= $(FLOW)/final/$(TOP).def
+CHECK_ODB ?= $(FLOW)/final/$(TOP).odb
+CHECK_CHAINS ?= $(FLOW)/scan_chains_spares.txt
 
 include tools/tools.mk
 
@@ -34,6 +43,7 @@ layout: gds summary
 picture-routed: $(FLOW)/layout_routed.png
 views: $(VIEW_FILES)
 summary: $(FLOW)/summary.txt
+checks: scan-sim xsim check-spares clock-report
 
 clean-flow:
 	rm -rf $(FLOW)
