@@ -248,3 +248,47 @@ $(EQ)/job.yaml: tools/eq_job.yaml $(EQ)/ref/ref.v $(EQ)/net/$(TOP).v $(FLOW)/syn
 
 equivalence: $(EQ)/job.yaml
 	cd $$(realpath $(EQ)) && $(EQCHECK) --config job.yaml
+
+# The project's own checks on a layout, CHECK_* as the Makefile sets them. Poppy runs the netlist
+# from unknown with the kit's cell models at zero delay and without timing checks, and with a
+# stand-in for the macro.
+POPPY := poppy
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+NETLIST_SIM := -DFUNCTIONAL -DUNIT_DELAY= -nospecify checks/$(SRAM).sv $(CHECK_NETLIST) \
+    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+# scan shift through every chain, with the chip selects checked off
+scan-sim: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECKS)
+	python3 checks/chain_list.py $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(POPPY) sim --top scan_shift_tb checks/scan_shift_tb.sv $(NETLIST_SIM) +chains=$(CHECK_CHAINS) +deselected \
+	    > $(CHECKS)/scan_sim.log 2>&1 || { grep -v warning $(CHECKS)/scan_sim.log | tail -20; exit 1; }
+	@grep -h '^chain\|^SCAN' $(CHECKS)/scan_sim.log
+
+# four-state run from unknown: minimum reset, a short frame and a register read
+xsim: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(POPPY) sim --top reset_x_tb checks/reset_x_tb.sv $(NETLIST_SIM) \
+	    > $(CHECKS)/xsim.log 2>&1 || { grep -v warning $(CHECKS)/xsim.log | tail -20; exit 1; }
+	@grep -h '^reset\|^traffic\|^response\|^note\|^XSIM' $(CHECKS)/xsim.log
+
+# spare-cell groups, reach and share
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/spares.txt
+	$(OPENROAD) -python -exit checks/spares.py $(CHECK_DEF) $(CHECKS)/spares.txt > $(CHECKS)/spares.log 2>&1 \
+	    || { grep -q '^SPARES' $(CHECKS)/spares.txt 2>/dev/null || tail -20 $(CHECKS)/spares.log; cat $(CHECKS)/spares.txt 2>/dev/null; exit 1; }
+	@cat $(CHECKS)/spares.txt
+
+# clock insertion delay and skew, one laypnr session for each mode and corner
+CLOCK_RUNS := func_slow func_fast shift_slow shift_fast
+
+$(CHECKS)/clock_%.txt: checks/clock_report.tcl $(CHECK_ODB) FORCE
+	@mkdir -p $(CHECKS)
+	CLOCK_RUN=$* CHECK_ODB=$(CHECK_ODB) CHECKS=$(CHECKS) $(LAYPNR) checks/clock_report.tcl > $(CHECKS)/clock_$*.log 2>&1 \
+	    || { tail -20 $(CHECKS)/clock_$*.log; exit 1; }
+
+clock-report: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clock_$(run).txt)
+	@cat $^ > $(CHECKS)/clock_report.txt
+	@cat $(CHECKS)/clock_report.txt
+	@if grep -q '^FAIL' $(CHECKS)/clock_report.txt; then echo "CLOCK FAIL: see $(CHECKS)/clock_report.txt"; exit 1; fi
