@@ -58,7 +58,8 @@
       "+test=segments",
       "+test=worstcase",
       "+test=reset",
-      "+test=random_reset"
+      "+test=random_reset",
+      "+test=splits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -430,6 +430,20 @@ def case_saturation(seed, width):
     case.read_counters()
     case.idle(16)
     case.pass2(beats[:64] + beats[-64:] + probes)
+    case.idle(12)
+
+    # DROP_COUNT and PACKET_DROPS saturate too: orphan pass-1 beats alternate with packet sof
+    # beats, each of which discards the packet that the one before opened
+    case.read(REG_STATUS)
+    case.quiet()
+    for _ in range(0x10000 + 4):
+        case.beat(dm.PASS_ONE, rng.getrandbits(32))
+        case.beat(dm.PASS_PACKET, rng.getrandbits(32), sof=1)
+    assert case.model.drop_count == 0xFFFF and case.model.packet_drops == 0xFFFF
+    case.idle(12)
+    case.read(REG_DROP_COUNT)
+    case.read(REG_PACKET_DROPS)
+    case.read(REG_STATUS)
     case.finish()
     check_latest(case, threshold_set)
     return case
@@ -883,6 +897,74 @@ def case_segments(seed, width):
     return case
 
 
+def cluster_beats(rng, clusters, spread=2):
+    """Beats holding count pairs at each (reference level, count) of clusters, shuffled."""
+    level_pairs = [(level, max(0, min(63, level + rng.randint(-spread, spread))))
+                   for level, count in clusters for _ in range(count)]
+    return level_beats(rng, level_pairs)
+
+
+def taken_splits(threshold_set, level):
+    return [split for split in threshold_set.splits if split.level == level and split.taken]
+
+
+def case_splits(seed, width):
+    case = Case("splits", seed, width)
+    rng = case.rng
+    case.reset()
+    extremes = [(0, 255, 255, 0), (128, 0, 0, 200), (252, 255, 64, 72)]
+
+    # The second range of level 2 is split, and the lower half that it leaves starts below
+    # level 32, so that half is split again at level 3 from its own lowest occupied level.
+    nested = cluster_beats(rng, [(1, 2000), (14, 100), (18, 100), (24, 100), (30, 100), (40, 100)])
+    threshold_set = expect_set(nested)[1]
+    second = taken_splits(threshold_set, 2)[1]
+    inner = [split for split in taken_splits(threshold_set, 3) if split.lo == second.lo]
+    assert second.lo < 32 and inner and inner[0].lmin < 32, second
+    case.frame(nested, probes=extremes)
+    check_latest(case, threshold_set)
+
+    # Of the four ranges at level 3 only the top one [42, 63] splits, and its threshold moves
+    # one level down in each of four iterations.
+    sliding = cluster_beats(rng, [(0, 1758), (15, 1627), (32, 928), (43, 21), (46, 21), (48, 5),
+                                  (49, 13), (50, 52), (51, 4310), (53, 6), (54, 16), (57, 5)])
+    threshold_set = expect_set(sliding)[1]
+    third = [split for split in threshold_set.splits if split.level == 3]
+    assert len(third) == 4 and not any(split.measured for split in third[:3])
+    assert third[3].measured == [50, 49, 48, 47], third[3].measured
+    case.frame(sliding, probes=extremes)
+    check_latest(case, threshold_set)
+
+    # MIN_COUNT met exactly by the lower side, missed by one, and met exactly by the upper side
+    case.write(REG_MIN_COUNT, 42)
+    for clusters, segments in (([(14, 42), (40, 100)], 2),
+                               ([(14, 41), (40, 101)], 1),
+                               ([(10, 100), (46, 42)], 2)):
+        exact = cluster_beats(rng, clusters, spread=1)
+        threshold_set = expect_set(exact, min_count=42)[1]
+        first = threshold_set.splits[0]
+        assert (first.n_lo, first.n_hi) == (clusters[0][1], clusters[1][1])
+        assert threshold_set.seg_count == segments, threshold_set.seg_count
+        case.frame(exact, probes=extremes)
+        check_latest(case, threshold_set)
+
+    # random clusters under random limits
+    for _ in range(6):
+        levels = sorted(rng.sample(range(64), rng.randint(3, 8)))
+        clusters = [(level, rng.randint(12, 300)) for level in levels]
+        seg_ctrl = (rng.randint(1, 11) << 8) | rng.randint(2, 8)
+        min_count = rng.choice([0, 16, 40, 100])
+        case.write(REG_SEG_CTRL, seg_ctrl)
+        case.write(REG_MIN_COUNT, min_count)
+        frame = cluster_beats(rng, clusters, spread=3)
+        threshold_set = expect_set(frame, seg_ctrl=seg_ctrl, min_count=min_count,
+                                   sweep_width=width)[1]
+        case.frame(frame, probes=extremes)
+        check_latest(case, threshold_set)
+    case.finish()
+    return case
+
+
 WORST_MARGINAL = [2, 0, 0, 0, 0, 0, 0, 148, 0, 0, 0, 2, 9, 1, 0, 0, 0, 0, 0, 0, 0, 16, 0, 13, 0,
                   0, 0, 0, 0, 0, 0, 107, 1, 56, 15, 61, 50, 9, 100, 0, 71, 13, 105, 37, 0, 0, 10,
                   4, 1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 208, 0, 111, 80, 63]
@@ -1127,6 +1209,7 @@ CASES = [
     ("worstcase", case_worstcase, 7),
     ("reset", case_reset, 8),
     ("random_reset", case_random_reset, 9),
+    ("splits", case_splits, 10),
 ]
 
 
