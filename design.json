@@ -30,7 +30,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -59,7 +59,8 @@
       "+test=worstcase",
       "+test=reset",
       "+test=random_reset",
-      "+test=splits"
+      "+test=splits",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -80,6 +80,17 @@ CLEAR_STATE_UNSURE_BEFORE = 40
 # Events and reads of one register closer than this are a race the specification leaves open.
 GUARD_CYCLES = 8
 
+# Record bits beyond the beat: a cycle of the shift clock with scan_en high, and the scan_in level.
+SHIFT_CYCLE = 0x40
+SCAN_IN_HIGH = 0x80
+
+# In shift mode every clock gate is open, so the registers behind them (configuration, the
+# latest and active sets, the marginal and the segment statistics) load on every shift cycle.
+# From the first shift cycle until the next reset the model follows only the rest: pass-2 beats
+# that are not classified, and reads of these registers or refused requests.
+SHIFT_SAFE_READS = {REG_ID, REG_STATUS, REG_FRAME_COUNT, REG_DROP_COUNT, REG_PACKET_DROPS,
+                    REG_TURNAROUND, REG_FULL_SCALE_COUNT, REG_STATE}
+
 
 class TimingError(Exception):
     """Stimulus observes something whose cycle the specification does not fix."""
@@ -450,6 +461,7 @@ class Model:
         self.response_queue = []
         self.event_log = []
         self.read_log = []
+        self.shifted = False
 
     def _reset(self, edge):
         self._power_on()
@@ -509,6 +521,8 @@ class Model:
         edge = self.edge
         self.rst_low[edge] = bool(control & 0x20)
         self.rst_low.pop(edge - 4, None)
+        if control & SHIFT_CYCLE:
+            self._check_shift(edge)
 
         if self.rst_low.get(edge - RESET_DEPTH, False):
             self.pixel_queue = [item for item in self.pixel_queue if item.edge < edge]
@@ -532,6 +546,17 @@ class Model:
             self.pixels.append(self.pixel_queue.pop(0))
         while self.response_queue and self.response_queue[0].edge == edge:
             self.responses.append(self.response_queue.pop(0))
+
+    def _check_shift(self, edge):
+        """The registers run from the shift clock as from clk, but the memories are off then, so
+        a shift cycle may come only while nothing uses them."""
+        if not self.initialized or any(self.rst_low.get(edge - back, False)
+                                       for back in range(RESET_DEPTH + 1)):
+            raise ValueError(f"shift cycle at edge {edge} in or before a reset")
+        self._check_sure(edge, "shift cycle")
+        if edge <= self.clear_until or self.turnaround is not None:
+            raise ValueError(f"shift cycle at edge {edge} while the memories are cleared or swept")
+        self.shifted = True
 
     def run(self, records):
         for control, data in records:
@@ -566,6 +591,8 @@ class Model:
 
     def _pass1_beat(self, edge, sof, eof, data):
         self._check_sure(edge, "pass-1 beat")
+        if self.shifted:
+            raise ValueError(f"pass-1 beat at edge {edge} after shift cycles and before a reset")
         if edge <= self.clear_until:
             self._drop(edge, ST_PASS1_DROPPED, "drop in clear")
             return
@@ -631,6 +658,10 @@ class Model:
     # pass 2
 
     def _pass2_beat(self, edge, sof, eof, data):
+        if self.shifted and (self.pending is not None if sof else
+                             self.pass2_open and self.pass2_classified):
+            raise ValueError(f"classified pass-2 beat at edge {edge} after shift cycles and "
+                             f"before a reset")
         if sof:
             self._check_sure(edge, "pass-2 sof")
             self.pass2_open = True
@@ -695,6 +726,11 @@ class Model:
                        self._execute(at, words, request))
         self.events.append((edge, "packet accepted"))
 
+    def _check_shifted(self, edge, index):
+        if self.shifted:
+            raise ValueError(f"request for register {index:#04x} carried out at edge {edge} "
+                             f"after shift cycles and before a reset")
+
     def _execute(self, edge, words, request_eof):
         opcode = words[0] >> 24
         index = (words[0] >> 16) & 0xFF
@@ -711,6 +747,7 @@ class Model:
         elif opcode == OP_WRITE and index not in WRITE_MASKS:
             error = ERR_READ_ONLY
         elif opcode == OP_WRITE:
+            self._check_shifted(edge, index)
             key = guard_key(index)
             self._log_event(edge, key)
             value = words[1] & WRITE_MASKS[index]
@@ -724,6 +761,8 @@ class Model:
                 self.min_count = value
             self.events.append((edge, f"write {index:#04x} = {value:#x}"))
         else:
+            if index not in SHIFT_SAFE_READS:
+                self._check_shifted(edge, index)
             key = guard_key(index)
             if key is not None:
                 if key in COMPLETION_DEPENDENT:
@@ -789,6 +828,10 @@ class Model:
 
 def control_byte(valid=0, pass_code=0, sof=0, eof=0, reset=0):
     return (reset << 5) | (valid << 4) | (pass_code << 2) | (sof << 1) | eof
+
+
+def shift_control(control, scan_in):
+    return control | SHIFT_CYCLE | (SCAN_IN_HIGH if scan_in else 0)
 
 
 def pixel_word(ref0, test0, ref1, test1):

@@ -19,6 +19,9 @@ from dsc_model import (REG_BOUNDARY, REG_DROP_COUNT, REG_FRAME_COUNT,  # noqa: E
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTLED = dm.TURNAROUND_UNSURE_TO + 1
 
+# Shift cycles that carry one scan_in level through the longest scan chain (under 900 flops).
+CHAIN_FLUSH = 2048
+
 
 class Case:
     """Stimulus builder that runs the model record by record."""
@@ -33,14 +36,24 @@ class Case:
         self.sweep_width = sweep_width
         self.last_reset_release = None
         self.read_quiet = 0
+        self.scan_level = None
 
     @property
     def edge(self):
         return len(self.records)
 
     def put(self, control, data=0):
+        if self.scan_level is not None:
+            control = dm.shift_control(control, self.scan_level)
         self.records.append((control, data))
         self.model.step(control, data)
+
+    def shift_mode(self, scan_in):
+        """Records from here on are cycles of the shift clock, with scan_in at this level."""
+        self.scan_level = scan_in
+
+    def functional_mode(self):
+        self.scan_level = None
 
     def idle(self, cycles=1):
         for _ in range(cycles):
@@ -55,7 +68,7 @@ class Case:
 
     def reset(self, cycles=4, settle=True):
         """Hold rst_n low, then by default wait out the two edges whose beats are ignored."""
-        assert cycles >= 4
+        assert cycles >= 4 and self.scan_level is None
         for _ in range(cycles):
             self.put(control_byte(reset=1), self.noise.getrandbits(32) if self.noisy_idle else 0)
         self.last_reset_release = self.edge
@@ -1006,6 +1019,52 @@ def case_worstcase(seed, width):
     return case
 
 
+def case_scan_clock(seed, width):
+    case = Case("scan_clock", seed, width)
+    rng = case.rng
+    case.reset()
+    case.until(case.clear_done)
+
+    # Shift mode, once the initial clear is over. Ones go in first, so that a netlist with scan
+    # chains shows them at scan_out before anything else happens.
+    case.shift_mode(1)
+    case.idle(CHAIN_FLUSH)
+    case.shift_mode(0)
+    start = case.edge
+
+    # beats and packets on the shift clock, all of them through plain registers
+    beats = random_beats(rng, [3, 17, 40, 62], 40, spread=20)
+    case.pass2(beats[:24])
+    case.idle(3)
+    case.read(REG_ID)
+    case.pass2(beats[24:], sof=False)
+    case.idle(12)
+    case.read(REG_STATUS)
+    words = request_words(dm.OP_READ, REG_ID)
+    words[-1] ^= 0x8000
+    case.quiet()
+    case.packet(words)
+    case.write(REG_ID, 0x12345678)
+    case.read(0x50)
+    case.read(REG_PACKET_DROPS)
+    case.read(REG_STATE)
+    case.read(REG_FRAME_COUNT)
+    case.read(REG_STATUS)
+    case.until(start + CHAIN_FLUSH)
+    case.functional_mode()
+
+    # a reset ends shift mode, and the block then works as after power-up
+    case.reset()
+    for index in (REG_MODE, REG_K, REG_SEG_CTRL, REG_MIN_COUNT, REG_STATUS, REG_PACKET_DROPS,
+                  REG_STATE, REG_SEG_COUNT, REG_BOUNDARY + 1, REG_LOWER):
+        case.read(index)
+    frame = random_beats(rng, [9, 30, 50], 150, spread=3)
+    case.frame(frame, probes=[(0, 255, 255, 0), (128, 0, 0, 200)])
+    check_latest(case, expect_set(frame)[1])
+    case.finish()
+    return case
+
+
 def case_reset(seed, width):
     case = Case("reset", seed, width)
     rng = case.rng
@@ -1210,6 +1269,7 @@ CASES = [
     ("reset", case_reset, 8),
     ("random_reset", case_random_reset, 9),
     ("splits", case_splits, 10),
+    ("scan_clock", case_scan_clock, 11),
 ]
 
 

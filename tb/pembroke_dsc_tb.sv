@@ -18,6 +18,10 @@ module pembroke_dsc_tb;
   localparam int RESPONSE_BUSY = 8;
   localparam int MIN_RESET = 4;
   localparam int TURNAROUND_LIMIT = 4000;
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  // A run of this many shift cycles at one scan_in level reaches the end of every scan chain.
+  localparam int CHAIN_FLUSH = 2048;
 
   // A pass-2 beat up to this many cycles late is reported with its latency, not as lost.
   localparam int LATE_WINDOW = 3;
@@ -99,16 +103,23 @@ module pembroke_dsc_tb;
     .scan_out       (scan_out)
   );
 
-  // functional clock
+  // Each stimulus record is one cycle of clk, or of scan_clk in a shift record. Only one of
+  // the two clocks runs at a time, and scan_en changes while both are low.
   real period_ns = 12.82;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
+  task automatic clock_cycle(bit shift);
+    if (shift) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end else begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
     end
-  end
+  endtask
 
   // case data
   string       test_name;
@@ -161,6 +172,17 @@ module pembroke_dsc_tb;
   bit          response_hold_valid = 1'b0;
   logic [33:0] response_hold;
 
+  // Shift mode. Without scan chains (RTL) the registers run from scan_clk as from clk and
+  // scan_out stays 0. With chains (a netlist after scan insertion) every flop shifts, so the
+  // state means nothing until the next reset, and scan_out must show each scan_in level once
+  // it has been shifted for CHAIN_FLUSH cycles. The first such run decides which of the two
+  // the design has.
+  typedef enum {CHAINS_UNKNOWN, CHAINS_NONE, CHAINS_PRESENT} chains_t;
+  chains_t     chains = CHAINS_UNKNOWN;
+  bit          scrambled = 1'b0;
+  int          shift_run = 0;
+  int          shift_cycles = 0;
+
   // sustained windows for the throughput figure
   bit          pass1_open = 1'b0;
   int          pass1_start;
@@ -197,6 +219,14 @@ module pembroke_dsc_tb;
       return 8'h00;
     end
     return stim[1 + STIM_FIELDS * record][7:0];
+  endfunction
+
+  function automatic bit shift_record(int record);
+    return stim_control(record)[6];
+  endfunction
+
+  function automatic logic scan_level(int record);
+    return stim_control(record)[7];
   endfunction
 
   function automatic logic [31:0] stim_data(int record);
@@ -252,6 +282,8 @@ module pembroke_dsc_tb;
     logic [31:0] data;
     control = stim_control(record);
     data = stim_data(record);
+    scan_en = control[6];
+    scan_in = {8{control[7]}};
     rst_n = ~control[5];
     px_in_valid = control[4];
     px_in_pass = control[3:2];
@@ -600,17 +632,77 @@ module pembroke_dsc_tb;
     endcase
   endfunction
 
+  // outputs due at an edge whose state the scan chains have overwritten: consumed unchecked
+  function automatic void skip_outputs(int edge_index);
+    while (pass2_queue.size() > 0 && pass2_queue[0].sampled + PASS2_LATENCY <= edge_index) begin
+      void'(pass2_queue.pop_front());
+      pixel_index++;
+    end
+    while (response_queue.size() > 0 && response_queue[0].due <= edge_index) begin
+      void'(response_queue.pop_front());
+      response_index++;
+    end
+    pixel_hold_valid = 1'b0;
+    response_hold_valid = 1'b0;
+  endfunction
+
+  // scan_out at the end of a long run of shift cycles at one level
+  function automatic void check_shift(int edge_index);
+    logic level;
+    if (!shift_record(edge_index)) begin
+      shift_run = 0;
+      return;
+    end
+    level = scan_level(edge_index);
+    if (shift_run > 0 && level == scan_level(edge_index - 1)) begin
+      shift_run++;
+    end else begin
+      shift_run = 1;
+    end
+    if (chains != CHAINS_NONE) begin
+      scrambled = 1'b1;
+    end
+    if (shift_run < CHAIN_FLUSH || (shift_record(edge_index + 1) && scan_level(edge_index + 1) == level)) begin
+      return;
+    end
+    if (chains == CHAINS_UNKNOWN) begin
+      if (level === 1'b1 && scan_out === 8'hFF) begin
+        chains = CHAINS_PRESENT;
+        $display("edge %0d: scan_out shows the shifted ones, so the design has scan chains", edge_index);
+      end else if (level === 1'b1 && scan_out === 8'h00) begin
+        chains = CHAINS_NONE;
+        scrambled = 1'b0;
+      end
+    end
+    if (chains == CHAINS_PRESENT && scan_out !== {8{level}}) begin
+      report_error($sformatf("edge %0d: scan_out %b after %0d shift cycles of scan_in %b", edge_index, scan_out, shift_run, level));
+    end else if (chains != CHAINS_PRESENT && scan_out !== 8'h00) begin
+      report_error($sformatf("edge %0d: scan_out %b after %0d shift cycles of scan_in %b, neither shifted nor 0",
+                             edge_index, scan_out, shift_run, level));
+    end
+  endfunction
+
   // everything loaded at one edge, seen before the next
   function automatic void check_edge(int edge_index);
     bit in_reset;
     in_reset = reset_edge(edge_index);
     if (in_reset) begin
       judging = 1'b1;
+      scrambled = 1'b0;
       apply_reset();
     end
+    check_shift(edge_index);
 
     // nothing is judged before the first reset has acted
     if (!judging) begin
+      return;
+    end
+
+    if (scrambled) begin
+      if (!in_reset) begin
+        skip_outputs(edge_index);
+        take_input(edge_index);
+      end
       return;
     end
 
@@ -673,8 +765,13 @@ module pembroke_dsc_tb;
         low_run = 0;
       end
     end
-    $display("case %s: %0d cycles, %0d px_out beats, %0d response beats expected",
-             test_name, stim_count, pixel_count, response_count);
+    for (int record = 0; record < stim_count; record++) begin
+      if (shift_record(record)) begin
+        shift_cycles++;
+      end
+    end
+    $display("case %s: %0d cycles (%0d of them shift cycles), %0d px_out beats, %0d response beats expected",
+             test_name, stim_count, shift_cycles, pixel_count, response_count);
   endtask
 
   // end of run
@@ -732,14 +829,14 @@ module pembroke_dsc_tb;
       test_name = "none";
       fail_now("no +test=<case> given");
     end
+    void'($value$plusargs("period_ns=%f", period_ns));
     check_crc_function();
     load_case();
     loaded = 1'b1;
 
     drive(0);
     for (int edge_index = 0; edge_index < stim_count + DRAIN_CYCLES; edge_index++) begin
-      @(posedge clk);
-      @(negedge clk);
+      clock_cycle(shift_record(edge_index));
       check_edge(edge_index);
       if (error_count >= MAX_REPORTED) begin
         break;
@@ -752,7 +849,7 @@ module pembroke_dsc_tb;
   // watchdog
   initial begin
     wait (loaded);
-    #((stim_count + DRAIN_CYCLES + WATCHDOG_MARGIN) * period_ns);
+    #((stim_count + DRAIN_CYCLES + WATCHDOG_MARGIN) * period_ns + shift_cycles * SCAN_PERIOD_NS);
     $display("BENCH FAIL %s: watchdog, the run did not end within %0d cycles", test_name, stim_count + DRAIN_CYCLES + WATCHDOG_MARGIN);
     $finish;
   end
