@@ -272,6 +272,27 @@ xsim: $(CHECK_NETLIST)
 	    > $(CHECKS)/xsim.log 2>&1 || { grep -v warning $(CHECKS)/xsim.log | tail -20; exit 1; }
 	@grep -h '^reset\|^traffic\|^response\|^note\|^XSIM' $(CHECKS)/xsim.log
 
+# Every run of the testbench in Poppy, four-state, with the kit's models of the cells that the RTL
+# instantiates. A run passes when Poppy exits 0 and the bench prints BENCH PASS and no BENCH FAIL.
+SIM := build/sim
+
+$(SIM)/files.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= '-v $(CELL_MODELS)/primitives.v' '-v $(CELL_MODELS)/sky130_fd_sc_hd.v' tb/$(SRAM).sv > $@
+	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' >> $@
+
+sim: $(SIM)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM)/runs.txt
+	@failed=0; while read -r arguments; do \
+	    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	    if $(POPPY) sim --threads 4 -f $(SIM)/files.f --top $(TOP)_tb $$arguments > $(SIM)/$$name.log 2>&1 \
+	        && grep -q '^BENCH PASS' $(SIM)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM)/$$name.log; then \
+	        echo "PASS $$name"; \
+	    else \
+	        echo "FAIL $$name: see $(SIM)/$$name.log"; failed=1; \
+	    fi; \
+	done < $(SIM)/runs.txt; exit $$failed
+
 # spare-cell groups, reach and share
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
