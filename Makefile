@@ -8,7 +8,7 @@ FLOW := build/flow
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
 .PHONY: spares cts global-route route fill gds layout picture-routed views summary signoff-layout
-.PHONY: checks scan-sim xsim check-spares clock-report
+.PHONY: checks scan-sim xsim check-spares clock-report sim
 all: place timing check-floorplan
 
 # landing check: sources and testbench, the flow through placement with its checks, equivalence
