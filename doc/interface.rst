@@ -90,6 +90,15 @@ registers are reset from the second edge after the first edge that samples ``rst
 response partly sent is cut off there and ``px_out_valid`` and ``rsp_valid`` are low from that edge
 until after *R*. Beats in flight on the pass-2 path at that edge are lost.
 
+Shift mode
+----------
+
+While ``scan_en`` is high, ``scan_clk`` clocks every register in place of ``clk``, every clock gate is
+open, and both ports of every memory are disabled. In the layout the registers then form the eight
+scan chains from ``scan_in`` to ``scan_out``. The block's state after shift is undefined: a reset of
+at least the minimum length must follow before functional use. ``clk`` must be stopped while
+``scan_en`` is high, and ``scan_clk`` while it is low.
+
 Normal operation
 ----------------
 
