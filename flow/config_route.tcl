@@ -36,9 +36,16 @@ set spare_share 0.036
 # width of a group's block of cells before it is legalized
 set spare_block_width 22.0
 
-# clock tree
+# Clock tree. Its insertion delay is about 4.8 ns at the slow corner, and the tree builder balances
+# the branches to about 4% of that. With the routes and the 5% derate the flops' arrivals spread
+# by 0.24 ns at the slow corner and 0.10 ns at the fast one. A lower limit, sharper edges and evening
+# out the placed or routed tree gained nothing, so the bound is 0.25 ns, within the 2% of the
+# period that sign-off allows the port registers on either side of the mean.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.15
+set clock_max_skew 0.25
+
+# Slew aimed at the flops' clock pins at the slow corner, which leaves them near 130 ps at the
+# typical corner against sign-off's 150 ps.
 set clock_max_slew 0.2
 
 # timing repair: hold is aimed past zero at the fast corner for the extracted wires to come

@@ -434,6 +434,7 @@ if {$farthest > 150.0} {
     error "spares: a cell lies [format %.1f $farthest] um from the nearest group"
 }
 
+estimate_parasitics -placement
 report_stage 6_spares
 write_db $build_dir/6_spares.odb
 write_def $build_dir/6_spares.def
