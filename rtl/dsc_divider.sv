@@ -24,11 +24,14 @@ module dsc_divider (
   logic [19:0] shift;
   logic [30:0] trial;
   logic [29:0] difference;
+  logic        borrow;
   logic        fits;
 
   assign trial = {remainder, shift[19]};
-  assign fits = trial >= {1'b0, divisor_held};
-  assign difference = trial[29:0] - divisor_held;
+  // A trial with bit 30 set is above any divisor, so the subtraction needs only 30 bits and its
+  // borrow serves as the compare.
+  assign {borrow, difference} = {1'b0, trial[29:0]} - {1'b0, divisor_held};
+  assign fits = trial[30] | ~borrow;
 
   // control
   always_ff @(posedge clk) begin

@@ -15,15 +15,16 @@ module dsc_sqrt (
   logic [19:0] pairs;
   logic [11:0] remainder;
   logic [13:0] widened;
-  logic [13:0] trial;
+  logic [11:0] trial;
   logic [11:0] difference;
+  logic        borrow;
   logic        fits;
 
   // next two radicand bits against 4 x root + 1
   assign widened = {remainder, pairs[19:18]};
-  assign trial = {2'b00, root, 2'b01};
-  assign fits = widened >= trial;
-  assign difference = widened[11:0] - trial[11:0];
+  assign trial = {root, 2'b01};
+  assign {borrow, difference} = {1'b0, widened[11:0]} - {1'b0, trial};
+  assign fits = (widened[13:12] != 2'b00) | ~borrow;
 
   // control
   always_ff @(posedge clk) begin

@@ -106,6 +106,7 @@ module dsc_sweep
   logic                 products_sweep_last;
   logic                 marginal_clk;
   logic [22:0]          level_sum;
+  logic [22:0]          level_sum_next;
 
   // stage 4: contributions of the word
   logic                 terms_clk;
@@ -331,12 +332,12 @@ module dsc_sweep
     .clk_gated (marginal_clk)
   );
 
+  assign level_sum_next = (sums_level_first ? 23'd0 : level_sum) + 23'(count_sum);
+
+  // The write value has its own register, so that the 64 entries do not load the sum's loop.
   always_ff @(posedge marginal_clk) begin
-    if (sums_level_first) begin
-      level_sum <= 23'(count_sum);
-    end else begin
-      level_sum <= level_sum + 23'(count_sum);
-    end
+    level_sum <= level_sum_next;
+    marginal_value <= level_sum_next;
     marginal_index <= sums_level;
   end
 
@@ -347,8 +348,6 @@ module dsc_sweep
       marginal_write <= sums_valid & ~return_read_clear & sums_level_last;
     end
   end
-
-  assign marginal_value = level_sum;
 
   // stage 4
   dsc_clock_gate u_gate_terms (
