@@ -186,17 +186,21 @@ figures for 4 in brackets.
 
 1. Drain: 16 cycles for updates still in the pipelines.
 2. Sweep A: read every word of both copies, add them (a merged count has 17 bits) and build the
-   reference-level marginal M[0..63] (23 bits each). 528 cycles (1,040).
-3. Segmentation, described below. One scan of the marginal per level finds the occupied range, and
-   an iteration at level *L* takes at most 21 + 10 x 2^L cycles (one scan, the divides of its
-   2^(L-1) splits, and the new thresholds). That is at most 60 + 203 x the iteration limit, so 2,293
-   cycles at width 8 with the limit clamped to 11 (1,278 at width 4, clamped to 6).
+   reference-level marginal M[0..63] (23 bits each). Segmentation starts 539 cycles after the
+   ``eof`` (1,051).
+3. Segmentation, described below. Level 1 takes the occupied range from the marginal as sweep A
+   writes it, and later levels from the last scan of the level before. An iteration at level *L*
+   takes at most 20 + 20 x 2^(L-1) cycles: a scan of the marginal at four entries a cycle with its
+   pipeline, and two 10-cycle divides for each of its splits. With a setup cycle per level and one
+   per candidate, segmentation takes at most 200 cycles per iteration of the limit.
 4. Sweep B: read every word again and clear it. For each segment accumulate N (the count, 30
    bits), S1 (the sum of count x d, 36 bits signed) and S2 (the sum of count x d^2, 41 bits), where
-   d = test level - reference level. 528 cycles (1,040).
-5. Thresholds: per segment, as below. At most 512 cycles.
+   d = test level - reference level. 524 cycles (1,036).
+5. Thresholds: 50 cycles per segment (2 for a segment with N = 0), at most 401.
 
-The worst case is therefore 3,877 cycles at width 8 and 3,886 at width 4.
+The worst case is 1,474 + 200 x I cycles at width 8 and 2,498 + 200 x I at width 4, where I is the
+iteration limit after its clamp: 3,674 cycles at width 8 (I = 11) and 3,698 at width 4 (I = 6),
+within the 4,000 cycles allowed.
 
 The turnaround is complete at the edge at which its set becomes pending. ``TURNAROUND`` then holds
 its length: the number of edges from the edge that sampled the pass-1 ``eof`` beat to that edge.

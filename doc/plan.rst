@@ -86,12 +86,18 @@ estimated, and width 8 lies nearer the 38,000-cell estimate, so the block is bui
 Turnaround
 ~~~~~~~~~~
 
-At width 8 the worst case is 16 (drain) + 528 (sweep A) + 60 + 11 x 203 (segmentation at the
-iteration clamp) + 528 (sweep B) + 512 (thresholds) = 3,877 cycles, within the 4,000 that the
-specification allows. An iteration at level *L* is a 16-cycle scan of the marginal at four entries a
-cycle, 4 cycles of pipeline, a 10-cycle divide for each of the two sides of its 2^(L-1) splits and 1
-cycle for the new thresholds: 41, 61 and 101 cycles, 203 for all three levels. At width 4 the sweeps
-take 1,040 cycles each and the clamp is 6, for 3,886 cycles.
+The sequencer's steps, measured in simulation of the RTL at width 8: sweep A ends and segmentation
+starts 539 cycles after the pass-1 ``eof`` (16 of them drain the update pipelines); an iteration at
+level *L* costs the scan of the marginal at four entries a cycle (at most 16 cycles and 4 of
+pipeline) and two 10-cycle divides for each of its 2^(L-1) splits, 200 cycles for the three levels
+together with their setup cycles; sweep B takes 524 cycles and the thresholds 50 per segment. The
+worst case is therefore 1,474 + 200 x I cycles, where I is the iteration limit: 3,674 at the clamp of
+11, within the 4,000 allowed. At width 4 the sweeps take about 1,040 cycles each and the clamp is 6,
+for 3,698. The bench's workload frame measured 1,740 cycles.
+
+The divides dominate segmentation, and the plan's first estimate counted a separate scan per level
+to find the occupied range. The RTL takes that range from the marginal as sweep A writes it, and
+from the previous level's last scan, which saves the scan.
 
 Clocking
 --------

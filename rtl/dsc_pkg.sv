@@ -7,7 +7,7 @@ package dsc_pkg;
   localparam logic [1:0] CMD_READ_CLEAR = 2'd2;
   localparam logic [1:0] CMD_CLEAR = 2'd3;
 
-  // cycles from the feed head register to the bank command register
+  // cycles from the feed head register to the edge at which the memory captures the command
   localparam int FEED_LATENCY = 2;
 
   // cycles from the feed head register to the column merge output register
