@@ -21,11 +21,13 @@ set sram_lef $build_dir/lib/$sram_master.lef
 # slow corner, so the flow reads a copy without that limit and the SDC sets one of its own.
 set sram_lib $build_dir/lib/${sram_master}_TT_1p8V_25C.lib
 
-# cells that layout never adds: probes, and cells for other supplies
+# Cells that layout never adds: probes, cells for other supplies, and and2_0, whose implant (npc)
+# steps back from its cell edge, so that beside decap and some buffers it breaks the kit's npc.2.
 set dont_use {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # cells that synthesis never chooses, on top of those: every sequential cell but the plain flip-flop,
