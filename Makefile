@@ -6,13 +6,17 @@ SWEEP_WIDTH ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW := build/flow
 
-.PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow
+.PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints
 .PHONY: spares cts global-route route fill gds layout picture-routed views summary signoff-layout
 .PHONY: checks scan-sim xsim check-spares clock-report sim
 all: place timing check-floorplan
 
-# landing check: sources and testbench, the flow through placement with its checks, equivalence
-ci: bench-signoff place check-floorplan early equivalence
+# unit tests of the reference model
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# landing check: model, sources and testbench with coverage and mutants, the flow through placement with its checks, equivalence
+ci: model-test bench-signoff place check-constraints check-floorplan early equivalence
 
 # The project's own checks run on the final layout, or on an earlier stage named on the command
 # line. A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
