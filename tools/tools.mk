@@ -226,7 +226,20 @@ early: $(FLOW)/5_placed.def
 
 # sign-off's checks of the sources and the testbench
 bench-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+
+# Each mode's constraints on the globally placed design. The run fails on a name that matches
+# nothing (STA-036x, "does nothing") and on any finding of check_setup (unconstrained endpoints,
+# unclocked registers, loops).
+check-constraints: $(FLOW)/3_global_place.odb
+	@mkdir -p $(LOGS)
+	@for mode in func shift; do \
+	    MODE=$$mode $(LAYPNR) flow/check_constraints.tcl > $(LOGS)/check_constraints_$$mode.log 2>&1 || { tail -20 $(LOGS)/check_constraints_$$mode.log; exit 1; }; \
+	    if grep -E 'STA-036[0-9]|does nothing|^Warning: There (is|are)|^Error' $(LOGS)/check_constraints_$$mode.log; then \
+	        echo "CONSTRAINTS FAIL in mode $$mode"; exit 1; \
+	    fi; \
+	    echo "constraints of mode $$mode: every endpoint constrained, every name matched"; \
+	done
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL. scan_en is held at 0, and
 # scan_out, which the RTL ties off, is taken off both sides. eqcheck refuses paths through links
