@@ -178,6 +178,10 @@ $(VIEWS)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
 	cp $< $@
 
 # sign-off's timing and layout checks on the routed block
+# the whole sign-off of the final layout
+signoff-run: $(FLOW)/final/$(TOP).gds
+	$(SIGNOFF) run -j 8 signoff/$(TOP).toml --out build/signoff/$(TOP)
+
 signoff-layout: $(FLOW)/final/$(TOP).gds
 	$(SIGNOFF) run -j 8 signoff/$(TOP).toml --only timing,layout --out build/signoff_layout
 
