@@ -1,24 +1,13 @@
 // Sum of copy 0 and copy 1 for the two bins of one macro column word
 module dsc_column_merge (
   input  logic        clk,
-  input  logic        rst,
 
-  input  logic        valid,
   input  logic [31:0] word0,
   input  logic [31:0] word1,
 
-  output logic        bin_valid,
   output logic [16:0] bin_lo,
   output logic [16:0] bin_hi
 );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bin_valid <= 1'b0;
-    end else begin
-      bin_valid <= valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     bin_lo <= {1'b0, word0[15:0]} + {1'b0, word1[15:0]};

@@ -15,7 +15,6 @@ module dsc_hist_bank
   input  logic [8:0]  cmd_addr,
   input  logic        cmd_half,
 
-  output logic        sweep_valid,
   output logic [31:0] sweep_word,
   output logic        sat_event
 );
@@ -201,7 +200,6 @@ module dsc_hist_bank
   end
 
   // sweep read
-  assign sweep_valid = modify_read;
   assign sweep_word = read_word;
 
   dsc_sram_512x32 u_memory (

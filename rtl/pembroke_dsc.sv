@@ -87,7 +87,6 @@ module pembroke_dsc
   logic [3:0]       row1_half;
 
   // bank read words, merged bins
-  logic [3:0]        row0_word_valid;
   logic [3:0][31:0]  row0_word;
   logic [3:0][31:0]  row1_word;
   logic [3:0][16:0]  bin_lo;
@@ -262,7 +261,6 @@ module pembroke_dsc
     .cmd_op      (row0_op[0]),
     .cmd_addr    (row0_addr[0]),
     .cmd_half    (row0_half[0]),
-    .sweep_valid (row0_word_valid[0]),
     .sweep_word  (row0_word[0]),
     .sat_event   ()
   );
@@ -275,7 +273,6 @@ module pembroke_dsc
     .cmd_op      (row0_op[1]),
     .cmd_addr    (row0_addr[1]),
     .cmd_half    (row0_half[1]),
-    .sweep_valid (row0_word_valid[1]),
     .sweep_word  (row0_word[1]),
     .sat_event   ()
   );
@@ -288,7 +285,6 @@ module pembroke_dsc
     .cmd_op      (row0_op[2]),
     .cmd_addr    (row0_addr[2]),
     .cmd_half    (row0_half[2]),
-    .sweep_valid (row0_word_valid[2]),
     .sweep_word  (row0_word[2]),
     .sat_event   ()
   );
@@ -301,7 +297,6 @@ module pembroke_dsc
     .cmd_op      (row0_op[3]),
     .cmd_addr    (row0_addr[3]),
     .cmd_half    (row0_half[3]),
-    .sweep_valid (row0_word_valid[3]),
     .sweep_word  (row0_word[3]),
     .sat_event   ()
   );
@@ -315,7 +310,6 @@ module pembroke_dsc
     .cmd_op      (row1_op[0]),
     .cmd_addr    (row1_addr[0]),
     .cmd_half    (row1_half[0]),
-    .sweep_valid (),
     .sweep_word  (row1_word[0]),
     .sat_event   ()
   );
@@ -328,7 +322,6 @@ module pembroke_dsc
     .cmd_op      (row1_op[1]),
     .cmd_addr    (row1_addr[1]),
     .cmd_half    (row1_half[1]),
-    .sweep_valid (),
     .sweep_word  (row1_word[1]),
     .sat_event   ()
   );
@@ -341,7 +334,6 @@ module pembroke_dsc
     .cmd_op      (row1_op[2]),
     .cmd_addr    (row1_addr[2]),
     .cmd_half    (row1_half[2]),
-    .sweep_valid (),
     .sweep_word  (row1_word[2]),
     .sat_event   ()
   );
@@ -354,54 +346,41 @@ module pembroke_dsc
     .cmd_op      (row1_op[3]),
     .cmd_addr    (row1_addr[3]),
     .cmd_half    (row1_half[3]),
-    .sweep_valid (),
     .sweep_word  (row1_word[3]),
     .sat_event   ()
   );
 
   // column merges
   dsc_column_merge u_merge_c0 (
-    .clk       (core_clk),
-    .rst       (rst_centre),
-    .valid     (row0_word_valid[0]),
-    .word0     (row0_word[0]),
-    .word1     (row1_word[0]),
-    .bin_valid (),
-    .bin_lo    (bin_lo[0]),
-    .bin_hi    (bin_hi[0])
+    .clk    (core_clk),
+    .word0  (row0_word[0]),
+    .word1  (row1_word[0]),
+    .bin_lo (bin_lo[0]),
+    .bin_hi (bin_hi[0])
   );
 
   dsc_column_merge u_merge_c1 (
-    .clk       (core_clk),
-    .rst       (rst_centre),
-    .valid     (row0_word_valid[1]),
-    .word0     (row0_word[1]),
-    .word1     (row1_word[1]),
-    .bin_valid (),
-    .bin_lo    (bin_lo[1]),
-    .bin_hi    (bin_hi[1])
+    .clk    (core_clk),
+    .word0  (row0_word[1]),
+    .word1  (row1_word[1]),
+    .bin_lo (bin_lo[1]),
+    .bin_hi (bin_hi[1])
   );
 
   dsc_column_merge u_merge_c2 (
-    .clk       (core_clk),
-    .rst       (rst_centre),
-    .valid     (row0_word_valid[2]),
-    .word0     (row0_word[2]),
-    .word1     (row1_word[2]),
-    .bin_valid (),
-    .bin_lo    (bin_lo[2]),
-    .bin_hi    (bin_hi[2])
+    .clk    (core_clk),
+    .word0  (row0_word[2]),
+    .word1  (row1_word[2]),
+    .bin_lo (bin_lo[2]),
+    .bin_hi (bin_hi[2])
   );
 
   dsc_column_merge u_merge_c3 (
-    .clk       (core_clk),
-    .rst       (rst_centre),
-    .valid     (row0_word_valid[3]),
-    .word0     (row0_word[3]),
-    .word1     (row1_word[3]),
-    .bin_valid (),
-    .bin_lo    (bin_lo[3]),
-    .bin_hi    (bin_hi[3])
+    .clk    (core_clk),
+    .word0  (row0_word[3]),
+    .word1  (row1_word[3]),
+    .bin_lo (bin_lo[3]),
+    .bin_hi (bin_hi[3])
   );
 
   // sweep unit and marginal
