@@ -336,7 +336,7 @@ Packets
 
 A packet is a run of packet beats (``px_in_pass`` = 00) from a ``sof`` beat to an ``eof`` beat. Its
 beats may be spread out: pixel beats of either pass, and cycles without a beat, may come between
-them. Following the SDLC frame, a packet is a header beat, optional data beats and a last beat that
+them. Following the SDLC frame (SDLC and HDLC, section 7.2, SDLC Frame), a packet is a header beat, optional data beats and a last beat that
 carries the frame check sequence (FCS).
 
 ========  ====================================================================
