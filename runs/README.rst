@@ -40,7 +40,7 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 436,145
      - 87,693
    * - 3
-     - 7580bb8
+     - 7ab2333
      - filled GDS, sign-off of timing, layout and decks
      - +1.464 (sign-off)
      - 0
