@@ -72,7 +72,7 @@ The main sizes follow from the specification:
 
 - Histogram: 2 copies x 4096 bins x 16 bits = 128 kbit in 8 memories of 16 kbit.
 - Merged count: 16 + 1 = 17 bits. Marginal entry: 64 bins x 2 copies x 65,535 < 2^23, so 23 bits.
-- N: at most 4096 x 2 x 65,535 < 2^30. S1: |d| <= 63 adds 6 bits and a sign, 36 bits. S2: d^2 <= 3969
+- N: at most 4096 x 2 x 65,535 < 2^30. S1: d within -63 to 63 adds 6 bits and a sign, 36 bits. S2: d^2 <= 3969
   adds 12 bits, 41 bits (both bounds rounded up).
 - Sweep: 512 word addresses at 8 bins a cycle, 528 cycles with the pipeline; 1,040 at width 4.
 
