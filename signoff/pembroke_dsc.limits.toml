@@ -52,15 +52,21 @@ load_ff = 30
 figure = "macro_area_um2"
 min = 2276000
 
-# throughput, turnaround and pass-2 latency from the workload run
+# throughput from the workload run
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 2.0
 
+# turnaround and pass-2 latency: the largest over every run that prints them
 [[goal]]
-figure = "bench_turnaround_cycles"
+figure = "bench_max_turnaround_cycles"
 max = 4000
 
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max = 6
+
+# outline at 46% starting utilization, fixed at RTL freeze: 3,400 x 1,708 um
+[[goal]]
+figure = "die_area_um2"
+max = 5810000
