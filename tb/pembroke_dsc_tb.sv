@@ -1,4 +1,4 @@
-// Top-level testbench of pembroke_dsc, run once per case of tests/cases (+test=<case>)
+// Top-level testbench of pembroke_dsc, run once per case (+test=<case>, files from +cases=<folder>, default tests/cases)
 `timescale 1ns / 1ps
 
 module pembroke_dsc_tb;
@@ -731,8 +731,11 @@ module pembroke_dsc_tb;
 
   task automatic load_case();
     string stem;
+    string folder;
     int low_run;
-    stem = {"tests/cases/", test_name};
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    stem = {folder, "/", test_name};
     if (!file_exists({stem, ".stim.hex"}) || !file_exists({stem, ".pixels.hex"}) || !file_exists({stem, ".responses.hex"})) begin
       fail_now($sformatf("case files %s.{stim,pixels,responses}.hex not all found", stem));
     end
