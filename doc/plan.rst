@@ -81,7 +81,10 @@ Sweep width
 
 ``SWEEP_WIDTH`` is 8. The first synthesis of the whole RTL counted 24,571 cells at width 8 and 23,825
 at width 4 (runs/ records the run). The saving at width 4 is about 750 cells, far below the 6,000
-estimated, and width 8 lies nearer the 38,000-cell estimate, so the block is built at width 8.
+estimated, so the block is built at width 8. The planned size is therefore about 24,000 synthesized
+cells at width 8, and about 41,600 placed with buffers, the clock tree and spares. The early
+estimate of 38,000 cells was high because the sweep sums the bins by constant weights before a
+single multiply, instead of multiplying each bin.
 
 Turnaround
 ~~~~~~~~~~
@@ -165,14 +168,14 @@ The pitch of met4 is set by the routing tracks it takes (about a tenth of met4) 
 Timing budgets
 --------------
 
-At ss, 1.60 V, 100 C with 0.38 ns setup uncertainty, 5% derates on cells and nets and 10% on the
-typical-only macros:
+At ss, 1.60 V, 100 C with 0.38 ns setup uncertainty, 5% derates on cells and nets, and the
+memories' corner factors below:
 
 ======================================  =====================================================
 Path                                    Budget and design
 ======================================  =====================================================
-macro ``dout1`` to read register        data after the falling edge plus 0.58 ns, about 5 ns
-                                        of slack
+macro ``dout1`` to read register        data after the falling edge plus 0.96 ns at ss, about
+                                        4 ns of slack
 read register to ``din0``               one-hot select, increment, saturation and 1,200 um,
                                         about 6 ns
 west port register to centre            one repeater stage over 1.7 mm
@@ -180,6 +183,44 @@ multiply array                          17 x 12 products and an 8-way sum in fou
 input ports (5.1 ns outside)            registered at the pin
 output ports (6.4 ns outside)           registered at the pin
 ======================================  =====================================================
+
+Memory timing at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories ship a typical view only (tt, 1.8 V, 25 C). Their output delay is a flop's
+clock-to-output followed by output drivers, and their setup and hold are a flop's, so we scale them
+by the ratios of the kit's own ``dfxtp_1`` and buffers between each corner and typical. The ratios
+were read from the kit's Liberty at 0.15 ns input slew and 10 fF, and at 0.4 ns and 30 fF, which
+bracket what the memory pins see:
+
+==============================  =============  =============
+Arc                             ss / tt        ff / tt
+==============================  =============  =============
+dfxtp_1 clock to Q              1.83 to 1.92   0.62 to 0.65
+buf_2 and clkbuf_4 A to X       1.54 to 1.68   0.61 to 0.72
+dfxtp_1 setup                   1.75 to 2.16   0.57 to 0.91
+dfxtp_1 hold                    1.24 to 1.99   0.58 to 1.05
+==============================  =============  =============
+
+Each corner then takes the far end of its range in the pessimistic direction, with the 5% on-chip
+variation on top. The memory's hold figures are negative (-0.056 ns), so the smaller factor is the
+pessimistic one for hold.
+
+==========  ==============  ==============  ==============  ==============
+Corner      late delay      early delay     setup check     hold check
+==========  ==============  ==============  ==============  ==============
+ss          2.0 x 1.05      1.5 x 0.95      2.2 x 1.05      1.2 x 0.95
+            = 2.10          = 1.43          = 2.31          = 1.14
+tt          1.05            0.95            1.05            0.95
+ff          0.75 x 1.05     0.6 x 0.95      1.05 x 1.05     0.55 x 0.95
+            = 0.79          = 0.57          = 1.10          = 0.52
+==========  ==============  ==============  ==============  ==============
+
+The constraints pick the factors by the cell library that is loaded. The flow loads ss and ff
+together, and then takes the widest of both (late 2.10, early 0.57), which is pessimistic at each
+corner. The earlier plan scaled the memories by 10% at every corner, which the ratios above show
+to be far too kind at ss. Figures that rest on these factors are estimates, since the memory itself
+has not been characterized at ss or ff.
 
 Scan
 ----
