@@ -1,15 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the
-requirements and the plan. They worked concrete cases through it and reported faults with a failing
-case each. A second set of cases, found by reading the plan and the requirements, came later and is
-listed under C1 to C5. Every fix is now part of the specification (Pembroke-DSC interface
+Before design work the plan was read against the requirements, case by case: concrete cases
+were worked through it step by step, its budgets were recomputed, and each fault found is listed
+with the case that shows it. A second set of cases, from a later reading of the plan against the
+requirements, is listed under C1 to C5. Every fix is now part of the specification (Pembroke-DSC interface
 specification) or the plan, and the last column names the testbench run or layout run that covers
 it. Bench runs are named by their ``+test`` argument.
 
-First review
-------------
+First reading
+-------------
 
 .. list-table::
    :header-rows: 1
