@@ -154,26 +154,41 @@ $(FLOW)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW)/final
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
-# Hand-off views. Each corner's timing view and parasitics, and each mode's constraints, are
-# written in a session of their own.
-VIEWS := build/views
+# Hand-off views of a routed block: the base's by default, the respin's with VIEW_LAYOUT and VIEWS
+# set (make views-respin). Each corner's timing view and parasitics, and each mode's constraints,
+# are written in a session of their own.
+VIEW_LAYOUT ?= $(FLOW)/final
+VIEWS ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
     $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_ENV := VIEW_LAYOUT=$(VIEW_LAYOUT) VIEWS=$(VIEWS)
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(ROUTE_INPUTS) constraints/func.sdc $(FLOW)/final/$(TOP).odb
-	@mkdir -p $(VIEWS) $(LOGS)
-	CORNER=$* VIEWS=$(VIEWS) $(LAYPNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+# Functional constraints for the timing views, with common.sdc read in and every set_driving_cell
+# line taken out. The model would otherwise count the west drivers into each arc from a port.
+VIEW_SDC := $(VIEWS)/work/func_no_drivers.sdc
 
-$(VIEWS)/$(TOP)_%.sdc: flow/views_mode.tcl $(ROUTE_INPUTS) constraints/%.sdc $(VIEWS)/$(TOP)_tt_025C_1v80.spef
-	MODE=$* VIEWS=$(VIEWS) $(LAYPNR) flow/views_mode.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(VIEW_SDC): constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	sed -e '\|^source constraints/common.sdc|{r constraints/common.sdc' -e 'd;}' constraints/func.sdc \
+	    | sed '/set_driving_cell/d' > $@
+	@if grep -n 'set_driving_cell\|^source constraints/' $@; then echo "VIEWS FAIL: $@ still drives or sources"; rm $@; exit 1; fi
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: flow/views_block.tcl $(ROUTE_INPUTS) $(FLOW)/final/$(TOP).odb
-	@mkdir -p $(VIEWS) $(LOGS)
-	VIEWS=$(VIEWS) $(LAYPNR) flow/views_block.tcl > $(LOGS)/views_block.log 2>&1 || { tail -20 $(LOGS)/views_block.log; exit 1; }
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(ROUTE_INPUTS) $(VIEW_SDC) $(VIEW_LAYOUT)/$(TOP).odb
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(VIEW_ENV) $(LAYPNR) flow/views.tcl > $(VIEW_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+$(VIEWS)/$(TOP)_%.sdc: flow/views_mode.tcl $(ROUTE_INPUTS) constraints/common.sdc constraints/%.sdc $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+	@mkdir -p $(VIEW_LOGS)
+	MODE=$* $(VIEW_ENV) $(LAYPNR) flow/views_mode.tcl > $(VIEW_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: flow/views_block.tcl $(ROUTE_INPUTS) $(VIEW_LAYOUT)/$(TOP).odb
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(VIEW_ENV) $(LAYPNR) flow/views_block.tcl > $(VIEW_LOGS)/views_block.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_block.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
