@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW := build/flow
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
-.PHONY: spares cts global-route route fill gds layout picture-routed views summary signoff-layout
+.PHONY: spares cts global-route route fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
 .PHONY: signoff signoff-run checks scan-sim xsim check-spares clock-report sim
 all: place timing check-floorplan
 
@@ -50,6 +50,26 @@ gds: $(FLOW)/final/$(TOP).gds
 layout: gds summary
 picture-routed: $(FLOW)/layout_routed.png
 views: $(VIEW_FILES)
+
+# views of the respin, from the layout that its ECO scripts leave
+RESPIN_LAYOUT := build/eco/respin/final
+
+views-respin:
+	$(MAKE) views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin
+
+# The views read back: LEF against the DEF, each timing view in the timer, each SPEF on the netlist.
+check-views: $(VIEW_FILES)
+	python3 checks/views.py $(VIEWS) $(VIEW_LAYOUT) $(SRAM_LIB) $(VIEWS)/check/views.txt
+
+check-views-respin:
+	$(MAKE) check-views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin
+
+# pin map of the integration notes, from the routed DEF of the run that PIN_MAP_RUN names
+PIN_MAP_RUN ?= run 3 (commit 7ab2333)
+
+pin-map: $(FLOW)/final/$(TOP).def
+	python3 flow/pin_map.py $< doc/pin_map.rst "$(PIN_MAP_RUN)"
+
 summary: $(FLOW)/summary.txt
 checks: scan-sim xsim check-spares clock-report
 
