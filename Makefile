@@ -74,7 +74,7 @@ summary: $(FLOW)/summary.txt
 checks: scan-sim xsim check-spares clock-report
 
 # the whole build from the sources to the GDS and the views, the project's own checks, then sign-off
-signoff: layout views checks signoff-run
+signoff: layout views check-views checks signoff-run
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -18,6 +18,10 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYER = "met5"
 PERIOD = 12.82
 
+# supply pins of the cells (with their wells) and of the macro
+POWER_PINS = ("VPWR", "VPB", "vccd1")
+GROUND_PINS = ("VGND", "VNB", "vssd1")
+
 views, layout, macro_lib, report_path = sys.argv[1:5]
 lines_out = []
 failures = []
@@ -229,6 +233,41 @@ def check_lef():
     return [pin["name"] for pin in def_pins]
 
 
+def check_netlists():
+    """The logical netlist has no supply pins; the other has them on the block and on every cell."""
+    cells = {}
+    failed = len(failures)
+    for name in (TOP + ".v", TOP + ".pg.v"):
+        with open(os.path.join(views, name)) as netlist:
+            text = netlist.read()
+        header = text[text.index("module " + TOP):text.index(";", text.index("module " + TOP))]
+        supplies = [net for net in ("VPWR", "VGND") if re.search(r"\binout\s+" + net + r"\s*;", text)
+                    and re.search(r"\b" + net + r"\b", header)]
+        instances = re.findall(r"^\s*(sky130_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+        cells[name] = instances
+        if name.endswith(".pg.v"):
+            if supplies != ["VPWR", "VGND"]:
+                fail(f"netlist {name}: supply ports {supplies}, not VPWR and VGND")
+            unpowered = []
+            for master, instance, pins in instances:
+                connections = dict(re.findall(r"\.(\w+)\(\s*(\w+)\s*\)", pins))
+                power = [connections[pin] for pin in POWER_PINS if pin in connections]
+                ground = [connections[pin] for pin in GROUND_PINS if pin in connections]
+                if not power or not ground or set(power) != {"VPWR"} or set(ground) != {"VGND"}:
+                    unpowered.append(instance)
+            if unpowered:
+                fail(f"netlist {name}: {len(unpowered)} cells not on VPWR and VGND, such as {unpowered[0]}")
+        elif supplies or "(VPWR)" in text:
+            fail(f"netlist {name}: supply nets in the logical netlist")
+    logical, powered = cells[TOP + ".v"], cells[TOP + ".pg.v"]
+    taps = sum(1 for master, instance, pins in powered if "tapvpwrvgnd" in master)
+    if not logical or len(powered) != len(logical) + taps:
+        fail(f"netlists: {len(logical)} cells without supplies, {len(powered)} with them, of which {taps} taps")
+    elif len(failures) == failed:
+        say(f"netlists: {len(logical)} cells, and {taps} taps more in the one with supply pins, every cell on "
+            f"VPWR and VGND there")
+
+
 def run(command, environment):
     result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True)
     if result.returncode != 0:
@@ -359,6 +398,7 @@ def check_spef(pins):
 
 os.makedirs(os.path.join(views, "check"), exist_ok=True)
 pin_names = check_lef()
+check_netlists()
 check_timing(pin_names)
 check_spef(pin_names)
 say(("VIEWS FAIL: " + str(len(failures)) + " findings") if failures else "VIEWS PASS")
