@@ -34,6 +34,11 @@ reason = "scan chains are stitched by location after the first global placement"
 name = ["u_bank_r*_c*.u_memory.u_sram/addr0*", "u_bank_r*_c*.u_memory.u_sram/addr1*", "u_bank_r*_c*.u_memory.u_sram/wmask0*"]
 reason = "the memory view's 0.04 ns input slew limit is below any kit driver's reach; the SDC's limit applies"
 
+# The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
+# run on the block itself.
+[decks]
+density = true
+
 # The top can reach the met5 straps only at the block's west and east edges, since sky130 has no
 # layer above met5. Each strap is fed at both ends, 0.8 um in from its end: VPWR straps lie at
 # y = 32.64 + 27.2 k um and VGND straps at y = 19.04 + 27.2 k um (k = 0 to 61), from x = 4.6 to
