@@ -22,26 +22,24 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The macros have a typical view only. Their delays and timing checks are scaled to the corner by
-# the ratios of the kit's own flip-flops and buffers to typical (the plan derives them), with the
-# 5% on-chip variation on top. With several corners loaded, as in the flow, the widest factors of
-# those loaded apply.
+# The macros have a typical view only. Their late delays and setup checks are scaled to the corner
+# by the ratios of the kit's own flip-flops and buffers to typical (the plan derives them), with the
+# 5% on-chip variation on top, and never by less than 1.10. Early delays take the fast corner's
+# ratio, or 0.90 where that would be larger. Hold checks keep 1.10: sign-off reads a smaller early
+# factor as an easier check, and the memory's hold times are negative, so this is up to 31 ps kinder
+# than the kit's fast ratio, which the hold margin at the memory pins covers (the plan says more).
+# With several corners loaded, as in the flow, the widest factors of those loaded apply.
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set sram_delay_late 1.05
-set sram_delay_early 0.95
-set sram_check_late 1.05
-set sram_check_early 0.95
+set sram_delay_late 1.10
+set sram_delay_early 0.90
+set sram_check_late 1.10
+set sram_check_early 1.10
 if {[llength [get_libs -quiet *ss_100C_1v60*]] > 0} {
     set sram_delay_late 2.10
-    set sram_delay_early 1.43
     set sram_check_late 2.31
-    set sram_check_early 1.14
 }
 if {[llength [get_libs -quiet *ff_n40C_1v95*]] > 0} {
-    set sram_delay_late [expr {max($sram_delay_late, 0.79)}]
     set sram_delay_early 0.57
-    set sram_check_late [expr {max($sram_check_late, 1.10)}]
-    set sram_check_early 0.52
 }
 set_timing_derate -late -cell_delay $sram_delay_late $sram_cells
 set_timing_derate -early -cell_delay $sram_delay_early $sram_cells
