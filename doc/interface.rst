@@ -434,3 +434,87 @@ minimum reset                    4 cycles
 initial clear window             528 cycles (pass-1 beats from *R* + 530)
 turnaround                       at most 4,000 cycles at either sweep width
 ===============================  ==================================================
+
+Respin changes
+--------------
+
+The respin adds two functions to the signed-off layout in metal only. Change A lets the histogram
+skip full-scale pairs, and Change B adds a sticky flag for saturated counts. Either change can be
+built alone, so four versions exist: the base, Change A, Change B and the respin with both. This
+section gives what each change adds. Everything not named here is as described above.
+
+Register bits
+~~~~~~~~~~~~~
+
+=====  ====================  ====  ============  ===============================================
+Index  Name                  Type  Reset         Contents
+=====  ====================  ====  ============  ===============================================
+0x01   ``MODE``              RW    0x00000003    bit 0 lane 0 enable, bit 1 lane 1 enable,
+                                                 bit 2 ``SKIP_FULL_SCALE`` (Change A)
+0x05   ``STATUS``            RC    0             bit 4 ``SATURATED`` (Change B), the other bits
+                                                 as in the base
+=====  ====================  ====  ============  ===============================================
+
+In a version without Change A, ``MODE`` bit 2 is held and read back but has no function, as in the
+base. In a version without Change B, ``STATUS`` bit 4 reads 0.
+
+Full-scale skip (Change A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair is at full scale when its reference level or its test level is 63, that is when either
+pixel is 252 to 255. While the pass's copy of ``SKIP_FULL_SCALE`` is 1, a full-scale pair adds
+nothing to its lane's histogram copy. Each lane decides for its own pair, so in one beat a
+full-scale pair of lane 0 is skipped while the pair of lane 1 is counted.
+
+The skip removes the pair from the histogram only. The beat is still accepted: it opens and closes
+the pass as its ``sof`` and ``eof`` say, it is not dropped and ``DROP_COUNT`` does not count it. The
+pair is still counted in ``FULL_SCALE_COUNT``, which counts the pairs of both lanes whatever the
+lane enables and ``SKIP_FULL_SCALE`` are. Since the marginal, the segment statistics and the
+thresholds are built from the histogram, skipped pairs take no part in them. Pass 2 is unchanged:
+a full-scale pair is classified with the active set like any other.
+
+Example, with ``MODE`` = 0x7 copied at the pass's ``sof``: a beat with lane 0 pair (ref 253,
+test 120) and lane 1 pair (ref 40, test 44) leaves copy 0 unchanged, adds one to bin {10, 11} of
+copy 1 and adds one to ``FULL_SCALE_COUNT``. With ``MODE`` = 0x3 the same beat also adds one to bin
+{63, 30} of copy 0.
+
+``SKIP_FULL_SCALE`` is copied with the lane enables at each accepted pass-1 ``sof`` and applies to
+the whole pass, the ``sof`` beat included. A write in the middle of a pass changes nothing until the
+next accepted ``sof``, and a ``sof`` inside an open pass 1 copies nothing. A lane whose enable is 0
+adds nothing whatever the bit. At reset ``MODE`` returns to 0x3, so the bit is 0 and its copy is 0.
+With the bit at 0 the block counts every pair and behaves exactly as the base at every port and
+register.
+
+Saturation flag (Change B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A count saturates when a pass-1 update finds its bin already at 65,535 in its lane's copy. The count
+stays at 65,535 and the update is lost. ``STATUS.SATURATED`` is set by every such update, in either
+lane and any bin. Reaching 65,535 does not set it. For example, 65,536 pairs of lane 0 on one bin in
+one pass set the bit with the last pair, and 65,535 pairs do not. Because each lane has its own
+copy, 35,000 pairs of each lane on one bin do not set it either, although the merged count is
+70,000.
+
+Only updates can saturate. A pair skipped by Change A, a pair of a disabled lane, a dropped beat,
+the initial clear and the reads and clears of the turnaround never set the bit. After the turnaround
+every count is 0 again, so the bit reports a saturation in any pass 1 since the last read of
+``STATUS`` that cleared it.
+
+For a saturating pair sampled at *W*, the bit is set no later than edge *W* + 8, so a read of
+``STATUS`` carried out at *W* + 8 or later returns it. The bit then follows the rules of the other
+``STATUS`` bits:
+
+- A read of ``STATUS`` returns the bit as it stands at the read edge and clears it at that edge.
+- When a saturation sets the bit at the same edge as a read clears it, the set wins. The bit stays
+  1, that read returns the value from before the edge, and the next read returns 1. A saturation is
+  therefore reported by exactly one read and never lost to a clear.
+- A read that is not carried out clears nothing. This covers a read packet discarded in the
+  responder's busy window, one with a bad FCS or malformed, and a read of ``STATUS`` refused with an
+  error code. The bit stays set until an accepted read of ``STATUS`` returns it.
+- A write to ``STATUS`` is refused with error code 3 and changes nothing.
+- Reset clears the bit. A saturating update still in the pipelines when the block enters reset is
+  lost with the rest of the frame.
+
+Change B changes nothing else. The counts saturate at 65,535 as in the base, the other ``STATUS``
+bits, the counters and the response timing are unchanged, and while no count saturates ``STATUS``
+reads as in the base.
