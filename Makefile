@@ -30,7 +30,15 @@ CHECK_DEF ?= $(FLOW)/final/$(TOP).def
 CHECK_ODB ?= $(FLOW)/final/$(TOP).odb
 CHECK_CHAINS ?= $(FLOW)/scan_chains_spares.txt
 
+# The respin. The base RTL stays as it is, and each change is a patch in eco/ that make applies to a
+# copy of rtl/ in $(ECO)/rtl_VARIANT: Change A, Change B, and both for the respin, A first. A patch
+# must apply exactly, without fuzz.
+ECO := build/eco
+ECO_VARIANTS := a b respin
+eco_rtl_files = $(patsubst rtl/%,$(ECO)/rtl_$(1)/%,$(RTL_FILES))
+
 include tools/tools.mk
+include tools/eco_synth.mk
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/1_floorplan.odb
@@ -58,3 +66,21 @@ signoff: layout views checks signoff-run
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# RTL of the respin's variants
+.PHONY: eco-rtl eco-synth eco-equivalence
+eco-rtl: $(foreach variant,$(ECO_VARIANTS),$(ECO)/rtl_$(variant).stamp)
+
+$(ECO)/rtl_a.stamp: eco/change_a.patch $(wildcard rtl/*.sv)
+$(ECO)/rtl_b.stamp: eco/change_b.patch $(wildcard rtl/*.sv)
+$(ECO)/rtl_respin.stamp: eco/change_a.patch eco/change_b.patch $(wildcard rtl/*.sv)
+
+$(ECO)/rtl_%.stamp:
+	@rm -rf $(ECO)/rtl_$* $(ECO)/patching_$* && mkdir -p $(ECO)/patching_$*
+	@cp -r rtl $(ECO)/patching_$*/rtl
+	@for change in $(filter %.patch,$^); do \
+	    echo "rtl_$*: patch -p1 < $$change"; \
+	    patch --no-backup-if-mismatch --fuzz=0 --quiet -p1 -d $(ECO)/patching_$* < $$change || exit 1; \
+	done
+	@mv $(ECO)/patching_$*/rtl $(ECO)/rtl_$* && rm -rf $(ECO)/patching_$*
+	@touch $@
