@@ -63,7 +63,11 @@ ST_PASS1_DROPPED = 1 << 0
 ST_PASS2_UNCLASSIFIED = 1 << 1
 ST_PASS1_RESTART = 1 << 2
 ST_PACKET_DROPPED = 1 << 3
+ST_SATURATED = 1 << 4
 ST_PASS1_ORPHAN = 1 << 5
+
+MODE_FULL_SCALE_SKIP = 1 << 2
+FULL_SCALE_LEVEL = LEVELS - 1
 
 ITERATION_CLAMP = {8: 11, 4: 6}
 
@@ -79,6 +83,10 @@ CLEAR_STATE_UNSURE_BEFORE = 40
 
 # Events and reads of one register closer than this are a race the specification leaves open.
 GUARD_CYCLES = 8
+
+# Change B sets STATUS.SATURATED no later than 8 edges after the saturating beat, which the guard
+# above covers.
+SATURATION_LATEST = 8
 
 # Record bits beyond the beat: a cycle of the shift clock with scan_en high, and the scan_in level.
 SHIFT_CYCLE = 0x40
@@ -147,6 +155,10 @@ def min_count_of(min_count):
 
 def bin_of(ref_pixel, test_pixel):
     return ((ref_pixel >> 2) << 6) | (test_pixel >> 2)
+
+
+def full_scale_pair(ref_pixel, test_pixel):
+    return ref_pixel >> 2 == FULL_SCALE_LEVEL or test_pixel >> 2 == FULL_SCALE_LEVEL
 
 
 # Segmentation
@@ -328,13 +340,15 @@ def classify_pair(ref, test, threshold_set):
     return segment, 0, 0
 
 
-def histogram_of(pairs, lanes=(True, True)):
+def histogram_of(pairs, lanes=(True, True), skip_full_scale=False):
     """Both copies after a pass of (ref0, test0, ref1, test1) beats, with saturation."""
     copies = [[0] * BINS, [0] * BINS]
     for beat in pairs:
         for lane in (0, 1):
-            if lanes[lane]:
-                index = bin_of(beat[2 * lane], beat[2 * lane + 1])
+            ref = beat[2 * lane]
+            test = beat[2 * lane + 1]
+            if lanes[lane] and not (skip_full_scale and full_scale_pair(ref, test)):
+                index = bin_of(ref, test)
                 copies[lane][index] = min(COUNT_MAX, copies[lane][index] + 1)
     return copies
 
@@ -414,11 +428,22 @@ def known_index(index):
 
 
 class Model:
-    """Feed one stimulus record per edge with step(); outputs collect in pixels and responses."""
+    """Feed one stimulus record per edge with step(); outputs collect in pixels and responses.
 
-    def __init__(self, sweep_width=8, guard=GUARD_CYCLES):
+    full_scale_skip adds Change A (MODE bit 2 skips full-scale pairs) and saturation_flag adds
+    Change B (STATUS bit 4). With both off the model is the base design. The specification only
+    bounds the edge at which a saturation sets its STATUS bit, so reads near it are refused as
+    races. saturation_delay instead fixes that edge, for a case that probes one implementation's
+    own timing."""
+
+    def __init__(self, sweep_width=8, guard=GUARD_CYCLES, full_scale_skip=False,
+                 saturation_flag=False, saturation_delay=None):
         self.sweep_width = sweep_width
         self.guard = guard
+        self.full_scale_skip = full_scale_skip
+        self.saturation_flag = saturation_flag
+        self.saturation_delay = saturation_delay
+        assert saturation_delay is None or 0 < saturation_delay <= SATURATION_LATEST
         self.edge = -1
         self.initialized = False
         self.rst_low = {}
@@ -450,6 +475,8 @@ class Model:
         self.pass1_open = False
         self.frame_valid = True
         self.lanes = (True, True)
+        self.skip_full_scale = False
+        self.saturation_due = set()
         self.copies = [[0] * BINS, [0] * BINS]
         self.full_scale_pairs = 0
         self.pass2_open = False
@@ -514,6 +541,19 @@ class Model:
         self.status |= bits
         self._log_event(edge, "STATUS")
 
+    def _saturation_event(self, edge):
+        self.events.append((edge, "count saturated"))
+        if self.saturation_delay is None:
+            self._set_status(edge, ST_SATURATED)
+        else:
+            self.saturation_due.add(edge + self.saturation_delay)
+
+    def _apply_saturation(self, edge):
+        """After the reads of this edge, which see STATUS as it stood before it."""
+        if edge in self.saturation_due:
+            self.saturation_due.discard(edge)
+            self.status |= ST_SATURATED
+
     # stepping
 
     def step(self, control, data):
@@ -536,6 +576,7 @@ class Model:
             valid = bool(control & 0x10)
             if valid and not ignored:
                 self._beat(edge, (control >> 2) & 3, (control >> 1) & 1, control & 1, data)
+            self._apply_saturation(edge)
             if self.state_register(edge) != state_before:
                 self._log_event(edge, "STATE")
             self._prune_logs(edge)
@@ -607,6 +648,7 @@ class Model:
             self.pass1_open = True
             self.frame_valid = True
             self.lanes = (bool(self.mode & 1), bool(self.mode & 2))
+            self.skip_full_scale = self.full_scale_skip and bool(self.mode & MODE_FULL_SCALE_SKIP)
             self.full_scale_pairs = 0
             self.events.append((edge, "pass1 sof"))
         elif sof:
@@ -618,10 +660,13 @@ class Model:
         for lane in (0, 1):
             ref = pixels[2 * lane]
             test = pixels[2 * lane + 1]
-            if ref >> 2 == 63 or test >> 2 == 63:
+            full_scale = full_scale_pair(ref, test)
+            if full_scale:
                 self.full_scale_pairs += 1
-            if self.lanes[lane]:
+            if self.lanes[lane] and not (self.skip_full_scale and full_scale):
                 index = bin_of(ref, test)
+                if self.copies[lane][index] == COUNT_MAX and self.saturation_flag:
+                    self._saturation_event(edge)
                 self.copies[lane][index] = min(COUNT_MAX, self.copies[lane][index] + 1)
         if eof:
             self._pass1_end(edge)

@@ -242,3 +242,166 @@ def test_reset_loses_beats_in_flight():
     case.beat(dm.PASS_TWO, 3)
     case.finish()
     assert [item.test1 for item in case.model.pixels] == [1, 3]
+
+
+# respin: full-scale skip (Change A) and saturation flag (Change B)
+
+from gen_cases_respin import CHANGE_A, CHANGE_B, case_builders, variant_case  # noqa: E402
+
+BOTH_CHANGES = {**CHANGE_A, **CHANGE_B}
+
+
+def opened_pass(switches, mode):
+    """A case with a pass 1 open under a MODE value written well before its sof."""
+    case = variant_case(switches)("respin", 1, 8)
+    case.reset()
+    case.write(dm.REG_MODE, mode)
+    case.until(case.clear_done + 20)
+    return case
+
+
+def test_full_scale_example():
+    # the example of the specification: lane 0 (253, 120), lane 1 (40, 44)
+    for mode, copy0 in ((0x7, 0), (0x3, 1)):
+        case = opened_pass(CHANGE_A, mode)
+        case.pass1([(253, 120, 40, 44)])
+        assert case.model.turnaround is not None
+        assert case.model.full_scale_count == 1
+        result = case.model.turnaround.result
+        assert result.marginal[63] == copy0 and result.marginal[10] == 1
+        assert sum(result.marginal) == 1 + copy0
+
+
+def test_full_scale_kinds_skipped():
+    # level 62 (pixel 251) is not full scale
+    beats = [(252, 0, 0, 255), (255, 255, 100, 100), (200, 251, 251, 200)]
+    copies = dm.histogram_of(beats, skip_full_scale=True)
+    assert [sum(copy) for copy in copies] == [1, 2]
+    assert copies[0][dm.bin_of(200, 251)] == 1 and copies[1][dm.bin_of(100, 100)] == 1
+    assert [sum(copy) for copy in dm.histogram_of(beats)] == [3, 3]
+
+
+def test_skip_bit_has_no_function_without_change_a():
+    for switches in ({}, CHANGE_B):
+        case = opened_pass(switches, 0x7)
+        case.pass1([(253, 120, 40, 44)])
+        assert sum(case.model.turnaround.result.marginal) == 2
+
+
+def test_skip_copied_at_sof_only():
+    case = opened_pass(CHANGE_A, 0x3)
+    case.pass1([(252, 4, 252, 4)], eof=False)
+    case.idle(12)
+    case.write(dm.REG_MODE, 0x7)
+    case.idle(12)
+    case.beat(dm.PASS_ONE, dm.pixel_word(252, 4, 252, 4), sof=1)
+    case.beat(dm.PASS_ONE, dm.pixel_word(252, 4, 252, 4), eof=1)
+    assert case.model.turnaround.result.marginal[63] == 6
+    assert not case.model.turnaround.valid
+
+    # the next pass takes the bit from its sof beat on
+    case.until(case.edge + SETTLED)
+    case.pass1([(252, 4, 8, 8), (4, 255, 8, 8)])
+    result = case.model.turnaround.result
+    assert result.marginal[63] == 0 and result.marginal[1] == 0 and result.marginal[2] == 2
+    assert case.model.full_scale_count == 2
+
+
+def test_disabled_lane_ignores_skip():
+    case = opened_pass(CHANGE_A, 0x6)
+    case.pass1([(253, 120, 253, 120), (40, 44, 40, 44)])
+    assert case.model.turnaround.result.marginal[10] == 1
+    assert case.model.turnaround.result.marginal[63] == 0
+    assert case.model.full_scale_count == 2
+
+
+def saturating_pass(switches, hits, lanes=(0,)):
+    case = opened_pass(switches, 0x3)
+    beat = [8, 8, 12, 12]
+    for lane in lanes:
+        beat[2 * lane:2 * lane + 2] = [40, 40]
+    case.pass1([tuple(beat)] * hits, eof=False)
+    return case
+
+
+def test_saturation_sets_on_the_lost_update_only():
+    case = saturating_pass(CHANGE_B, dm.COUNT_MAX)
+    assert case.model.status == 0
+    case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
+    assert case.model.status == dm.ST_SATURATED
+    assert case.model.copies[0][dm.bin_of(40, 40)] == dm.COUNT_MAX
+
+
+def test_saturation_counts_each_copy_alone():
+    case = saturating_pass(CHANGE_B, 35000, lanes=(0, 1))
+    assert case.model.status == 0
+    case.pass1([(40, 40, 40, 40)] * (dm.COUNT_MAX - 35000), sof=False, eof=False)
+    assert case.model.status == 0
+    case.beat(dm.PASS_ONE, dm.pixel_word(12, 12, 40, 40))
+    assert case.model.status == dm.ST_SATURATED
+
+
+def test_saturation_flag_off_without_change_b():
+    for switches in ({}, CHANGE_A):
+        case = saturating_pass(switches, dm.COUNT_MAX + 10)
+        assert case.model.status == 0
+
+
+def test_saturated_read_clears_and_reset_clears():
+    case = saturating_pass(CHANGE_B, dm.COUNT_MAX + 1)
+    case.idle(12)
+    case.read(dm.REG_STATUS)
+    case.write(dm.REG_STATUS, 0)
+    case.read(dm.REG_STATUS)
+    case.quiet()
+    case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
+    case.idle(12)
+    case.reset()
+    case.read(dm.REG_STATUS)
+    case.finish()
+    # the first response is the MODE write's
+    data = [item.data for item in case.model.responses[4::3]]
+    assert data == [dm.ST_SATURATED, 0, 0, 0]
+    assert case.model.responses[6].data >> 8 & 0xFF == dm.ERR_READ_ONLY
+
+
+def test_saturation_read_too_close_is_refused():
+    case = saturating_pass(CHANGE_B, dm.COUNT_MAX + 1)
+    case.idle(3)
+    with pytest.raises(dm.TimingError):
+        case.read(dm.REG_STATUS)
+        case.idle(dm.READ_EDGE)
+
+
+@pytest.mark.parametrize("offset, first, second", [(-1, dm.ST_SATURATED, 0),
+                                                   (0, 0, dm.ST_SATURATED),
+                                                   (1, 0, dm.ST_SATURATED)])
+def test_saturation_at_the_clearing_edge(offset, first, second):
+    # with the set edge fixed, a set at the read's edge wins over its clear
+    delay = 6
+    case = saturating_pass({**CHANGE_B, "saturation_delay": delay}, dm.COUNT_MAX)
+    case.idle(12)
+    hit_edge = case.edge
+    case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
+    eof_edge = hit_edge + delay - dm.READ_EDGE - offset
+    case.until(eof_edge - 1)
+    case.packet(dm.request_words(dm.OP_READ, dm.REG_STATUS))
+    case.idle(12)
+    case.packet(dm.request_words(dm.OP_READ, dm.REG_STATUS))
+    case.finish()
+    assert [item.data for item in case.model.responses[4::3]] == [first, second]
+
+
+def test_respin_cases_can_fail():
+    # Every scenario of a change, but for the bit-clear and reset ones, expects other outputs
+    # than the base model gives for the same stimulus.
+    same_as_base = {"full_scale_counted"}
+    for version, switches in (("eco_a", CHANGE_A), ("eco_b", CHANGE_B)):
+        for name, make in case_builders(version, 8, True):
+            case = make()
+            base = dm.Model(8).run(case.records)
+            outputs = ([item.tokens() for item in case.model.pixels],
+                       [item.tokens() for item in case.model.responses])
+            base_outputs = ([item.tokens() for item in base.pixels],
+                            [item.tokens() for item in base.responses])
+            assert (outputs == base_outputs) == (name in same_as_base), name
