@@ -419,6 +419,28 @@ def scenario_saturation_reset(case):
     status_reads(case, 1)
 
 
+def scenario_saturation_clear_edge(case):
+    """With the model's saturation_delay set to one implementation's own, a saturation sets the bit
+    one edge before, at and one edge after the edge of a STATUS read, each followed by a second
+    read. The set at the read's edge must win over its clear."""
+    delay = case.model.saturation_delay
+    assert delay is not None and delay >= dm.READ_EDGE + 2
+    lane_bins = full_bins(case)
+    for offset in (-1, 0, 1):
+        case.idle(dm.GUARD_CYCLES + 2)
+        case.wait_responder()
+        header, fcs = request_words(dm.OP_READ, REG_STATUS)
+        case.beat(dm.PASS_PACKET, header, sof=1)
+        hit_edge = case.edge
+        case.beat(dm.PASS_ONE, pixel_word(*pair_pixels(case.rng, lane_bins[0][0]),
+                                          *pair_pixels(case.rng, QUIET_BINS[1])))
+        case.until(hit_edge + delay - dm.READ_EDGE - offset)
+        case.beat(dm.PASS_PACKET, fcs, eof=1)
+        case.idle(12)
+        case.packet(request_words(dm.OP_READ, REG_STATUS))
+        case.idle(12)
+
+
 # cases
 
 SCENARIOS_A = [
@@ -490,8 +512,19 @@ def main():
     parser.add_argument("--scenarios", action="store_true",
                         help="write each scenario of the changes as a case of its own, and no "
                              "base case")
+    parser.add_argument("--saturation-delay", type=int,
+                        help="write only the clear_edge case, for an implementation that sets "
+                             "STATUS.SATURATED this many edges after the saturating beat")
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     arguments = parser.parse_args()
+    if arguments.saturation_delay is not None:
+        switches = {**CHANGE_B, "saturation_delay": arguments.saturation_delay}
+        case = build("clear_edge", 24, arguments.sweep_width, switches,
+                     [("saturation_clear_edge", scenario_saturation_clear_edge)])
+        os.makedirs(arguments.out, exist_ok=True)
+        case.write_files(arguments.out)
+        print(f"clear_edge: {len(case.records)} cycles, delay {arguments.saturation_delay}")
+        return
     for version in arguments.version or sorted(VERSIONS):
         folder = arguments.out or os.path.join(REPOSITORY, "tests", f"cases_{version}")
         os.makedirs(folder, exist_ok=True)
