@@ -480,7 +480,8 @@ copy 1 and adds one to ``FULL_SCALE_COUNT``. With ``MODE`` = 0x3 the same beat a
 
 ``SKIP_FULL_SCALE`` is copied with the lane enables at each accepted pass-1 ``sof`` and applies to
 the whole pass, the ``sof`` beat included. A write in the middle of a pass changes nothing until the
-next accepted ``sof``, and a ``sof`` inside an open pass 1 copies nothing. A lane whose enable is 0
+next accepted ``sof``, and a ``sof`` inside an open pass 1 copies nothing (this cannot be seen at
+the ports, since that frame's set is discarded). A lane whose enable is 0
 adds nothing whatever the bit. At reset ``MODE`` returns to 0x3, so the bit is 0 and its copy is 0.
 With the bit at 0 the block counts every pair and behaves exactly as the base at every port and
 register.
@@ -495,14 +496,15 @@ one pass set the bit with the last pair, and 65,535 pairs do not. Because each l
 copy, 35,000 pairs of each lane on one bin do not set it either, although the merged count is
 70,000.
 
-Only updates can saturate. A pair skipped by Change A, a pair of a disabled lane, a dropped beat,
+Only updates can saturate. A pair skipped by Change A (which cannot be seen at the ports, since a
+full-scale bin receives only full-scale pairs and so never saturates while the skip is on), a pair of a disabled lane, a dropped beat,
 the initial clear and the reads and clears of the turnaround never set the bit. After the turnaround
 every count is 0 again, so the bit reports a saturation in any pass 1 since the last read of
 ``STATUS`` that cleared it.
 
-For a saturating pair sampled at *W*, the bit is set no later than edge *W* + 8, so a read of
-``STATUS`` carried out at *W* + 8 or later returns it. The bit then follows the rules of the other
-``STATUS`` bits:
+For a saturating pair sampled at *W*, the bit is set at edge *W* + 6, so a read of ``STATUS``
+carried out at *W* + 7 or later returns it. The bit then follows the rules of the other ``STATUS``
+bits:
 
 - A read of ``STATUS`` returns the bit as it stands at the read edge and clears it at that edge.
 - When a saturation sets the bit at the same edge as a read clears it, the set wins. The bit stays

@@ -84,9 +84,8 @@ CLEAR_STATE_UNSURE_BEFORE = 40
 # Events and reads of one register closer than this are a race the specification leaves open.
 GUARD_CYCLES = 8
 
-# Change B sets STATUS.SATURATED no later than 8 edges after the saturating beat, which the guard
-# above covers.
-SATURATION_LATEST = 8
+# Change B sets STATUS.SATURATED exactly this many edges after the saturating beat.
+SATURATION_EDGE = 6
 
 # Record bits beyond the beat: a cycle of the shift clock with scan_en high, and the scan_in level.
 SHIFT_CYCLE = 0x40
@@ -431,19 +430,18 @@ class Model:
     """Feed one stimulus record per edge with step(); outputs collect in pixels and responses.
 
     full_scale_skip adds Change A (MODE bit 2 skips full-scale pairs) and saturation_flag adds
-    Change B (STATUS bit 4). With both off the model is the base design. The specification only
-    bounds the edge at which a saturation sets its STATUS bit, so reads near it are refused as
-    races. saturation_delay instead fixes that edge, for a case that probes one implementation's
-    own timing."""
+    Change B (STATUS bit 4). With both off the model is the base design. A saturation sets its
+    STATUS bit SATURATION_EDGE edges after the saturating beat; saturation_delay may move that edge,
+    to show that a case depends on it."""
 
     def __init__(self, sweep_width=8, guard=GUARD_CYCLES, full_scale_skip=False,
-                 saturation_flag=False, saturation_delay=None):
+                 saturation_flag=False, saturation_delay=SATURATION_EDGE):
         self.sweep_width = sweep_width
         self.guard = guard
         self.full_scale_skip = full_scale_skip
         self.saturation_flag = saturation_flag
         self.saturation_delay = saturation_delay
-        assert saturation_delay is None or 0 < saturation_delay <= SATURATION_LATEST
+        assert saturation_delay is None or 0 < saturation_delay
         self.edge = -1
         self.initialized = False
         self.rst_low = {}

@@ -297,7 +297,8 @@ def fill(case, lane_bins, count, sof=True):
 
 
 def saturated(case):
-    return bool(case.model.status & dm.ST_SATURATED)
+    """The bit is set, or will be at its edge after a saturation already seen."""
+    return bool(case.model.status & dm.ST_SATURATED) or bool(case.model.saturation_due)
 
 
 def open_full_bins(case):
@@ -420,9 +421,8 @@ def scenario_saturation_reset(case):
 
 
 def scenario_saturation_clear_edge(case):
-    """With the model's saturation_delay set to one implementation's own, a saturation sets the bit
-    one edge before, at and one edge after the edge of a STATUS read, each followed by a second
-    read. The set at the read's edge must win over its clear."""
+    """A saturation sets the bit one edge before, at and one edge after the edge of a STATUS read,
+    each followed by a second read. The set at the read's edge must win over its clear."""
     delay = case.model.saturation_delay
     assert delay is not None and delay >= dm.READ_EDGE + 2
     lane_bins = full_bins(case)
@@ -455,6 +455,7 @@ SCENARIOS_B = [
     ("saturation_reads", scenario_saturation_reads),
     ("saturation_turnaround", scenario_saturation_turnaround),
     ("saturation_reset", scenario_saturation_reset),
+    ("saturation_clear_edge", scenario_saturation_clear_edge),
 ]
 
 
@@ -513,8 +514,9 @@ def main():
                         help="write each scenario of the changes as a case of its own, and no "
                              "base case")
     parser.add_argument("--saturation-delay", type=int,
-                        help="write only the clear_edge case, for an implementation that sets "
-                             "STATUS.SATURATED this many edges after the saturating beat")
+                        help="write only the clear_edge case, with STATUS.SATURATED set this many "
+                             "edges after the saturating beat instead of the specified edge, to "
+                             "show that the case depends on that edge")
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     arguments = parser.parse_args()
     if arguments.saturation_delay is not None:

@@ -328,6 +328,7 @@ def test_saturation_sets_on_the_lost_update_only():
     case = saturating_pass(CHANGE_B, dm.COUNT_MAX)
     assert case.model.status == 0
     case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
+    case.idle(dm.SATURATION_EDGE)
     assert case.model.status == dm.ST_SATURATED
     assert case.model.copies[0][dm.bin_of(40, 40)] == dm.COUNT_MAX
 
@@ -338,6 +339,7 @@ def test_saturation_counts_each_copy_alone():
     case.pass1([(40, 40, 40, 40)] * (dm.COUNT_MAX - 35000), sof=False, eof=False)
     assert case.model.status == 0
     case.beat(dm.PASS_ONE, dm.pixel_word(12, 12, 40, 40))
+    case.idle(dm.SATURATION_EDGE)
     assert case.model.status == dm.ST_SATURATED
 
 
@@ -365,21 +367,22 @@ def test_saturated_read_clears_and_reset_clears():
     assert case.model.responses[6].data >> 8 & 0xFF == dm.ERR_READ_ONLY
 
 
-def test_saturation_read_too_close_is_refused():
-    case = saturating_pass(CHANGE_B, dm.COUNT_MAX + 1)
-    case.idle(3)
-    with pytest.raises(dm.TimingError):
-        case.read(dm.REG_STATUS)
-        case.idle(dm.READ_EDGE)
+def test_saturation_sets_at_its_edge():
+    case = saturating_pass(CHANGE_B, dm.COUNT_MAX)
+    case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
+    case.idle(dm.SATURATION_EDGE - 1)
+    assert case.model.status == 0
+    case.idle(1)
+    assert case.model.status == dm.ST_SATURATED
 
 
 @pytest.mark.parametrize("offset, first, second", [(-1, dm.ST_SATURATED, 0),
                                                    (0, 0, dm.ST_SATURATED),
                                                    (1, 0, dm.ST_SATURATED)])
 def test_saturation_at_the_clearing_edge(offset, first, second):
-    # with the set edge fixed, a set at the read's edge wins over its clear
-    delay = 6
-    case = saturating_pass({**CHANGE_B, "saturation_delay": delay}, dm.COUNT_MAX)
+    # a set at the read's edge wins over its clear
+    delay = dm.SATURATION_EDGE
+    case = saturating_pass(CHANGE_B, dm.COUNT_MAX)
     case.idle(12)
     hit_edge = case.edge
     case.beat(dm.PASS_ONE, dm.pixel_word(40, 40, 12, 12))
