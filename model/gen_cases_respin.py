@@ -504,6 +504,19 @@ def case_builders(version, width, scenarios_alone):
     return builders
 
 
+SUFFIXES = ("stim", "pixels", "responses")
+
+
+def same_as_base(folder, name):
+    base = os.path.join(REPOSITORY, "tests", "cases")
+    for suffix in SUFFIXES:
+        file_name = f"{name}.{suffix}.hex"
+        with open(os.path.join(folder, file_name)) as new, open(os.path.join(base, file_name)) as old:
+            if new.read() != old.read():
+                return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--version", action="append", choices=sorted(VERSIONS),
@@ -530,11 +543,18 @@ def main():
     for version in arguments.version or sorted(VERSIONS):
         folder = arguments.out or os.path.join(REPOSITORY, "tests", f"cases_{version}")
         os.makedirs(folder, exist_ok=True)
+        base_names = {name for name, _, _ in gen_cases.CASES}
         for name, make in case_builders(version, arguments.sweep_width, arguments.scenarios):
             if arguments.cases and name not in arguments.cases:
                 continue
             case = make()
             case.write_files(folder)
+            # A base case whose files equal the base set's is run from tests/cases instead.
+            if name in base_names and not arguments.out and same_as_base(folder, name):
+                for suffix in SUFFIXES:
+                    os.remove(os.path.join(folder, f"{name}.{suffix}.hex"))
+                print(f"{version} {name}: as the base")
+                continue
             print(f"{version} {name}: {len(case.records)} cycles, {len(case.model.pixels)} "
                   f"pixel beats, {len(case.model.responses)} response beats")
 
