@@ -143,7 +143,7 @@ class Case:
 
     def read_counters(self):
         for index in (REG_STATUS, REG_FRAME_COUNT, REG_DROP_COUNT, REG_PACKET_DROPS,
-                      REG_FULL_SCALE_COUNT, REG_STATE):
+                      REG_TURNAROUND, REG_FULL_SCALE_COUNT, REG_STATE):
             self.read(index)
 
     def settle(self, eof_edge):
@@ -182,6 +182,23 @@ class Case:
             if not any(window):
                 expected.append(edge + dm.PASS2_LATENCY)
         assert expected == [item.edge for item in self.model.pixels], self.name
+
+    def check_turnarounds_read(self):
+        """Every completed turnaround is read back before the next one completes or a reset, so
+        that the testbench reports the longest of the case."""
+        timeline = [(edge, what) for edge, what in self.model.events
+                    if what in ("reset", "turnaround complete")]
+        timeline += [(item.request_eof + dm.READ_EDGE, "turnaround read")
+                     for item in self.model.responses if item.kind == 1]
+        unread = None
+        for edge, what in sorted(timeline):
+            if what == "turnaround read":
+                unread = None
+                continue
+            assert unread is None, f"{self.name}: turnaround completed at edge {unread} not read"
+            if what == "turnaround complete":
+                unread = edge
+        assert unread is None, f"{self.name}: turnaround completed at edge {unread} not read"
 
     def write_files(self, directory):
         stim = [f"{len(self.records):x}"]
@@ -268,7 +285,6 @@ def case_workload(seed, width):
     case.idle(12)
     case.read(REG_STATE)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
@@ -438,7 +454,6 @@ def case_saturation(seed, width):
     case.until(case.clear_done + 4)
     eof_edge = case.pass1(beats)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
@@ -693,6 +708,7 @@ def case_order(seed, width):
         position += 1
         case.idle(97)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
 
     # a sof inside the open pass 2 takes the pending set
@@ -720,6 +736,7 @@ def case_order(seed, width):
     case.write(REG_SEG_CTRL, 0x0608)
     case.write(REG_K, 0x30)
     case.settle(eof_b)
+    case.read(REG_TURNAROUND)
     check_latest(case, set_b)
     frame_c = random_beats(rng, [3, 4, 25, 45], 150, spread=3)
     case.idle(4)
@@ -735,6 +752,7 @@ def case_order(seed, width):
     case.read(REG_STATE)
     case.read_set()
     case.settle(eof_c)
+    case.read(REG_TURNAROUND)
     set_c = expect_set(frame_c)[1]
     check_latest(case, set_c)
 
@@ -750,6 +768,7 @@ def case_order(seed, width):
     case.read(REG_STATUS)
     case.settle(eof_d)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
     case.read_set()
     case.pass2(frame_d[:20])
@@ -762,6 +781,7 @@ def case_order(seed, width):
     eof_e = case.pass1(frame_e)
     case.settle(eof_e)
     case.read(REG_STATE)
+    case.read(REG_TURNAROUND)
     frame_f = random_beats(rng, [20, 21], 60)
     case.pass1(frame_f[:30], eof=False)
     case.beat(dm.PASS_ONE, pixel_word(*frame_f[30]), sof=1)
@@ -769,6 +789,7 @@ def case_order(seed, width):
     case.settle(eof_f)
     case.read(REG_STATE)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read_set()
     check_latest(case, expect_set(frame_e)[1])
     case.pass2(frame_e[:20])
@@ -784,6 +805,7 @@ def case_order(seed, width):
     case.pass2([lone])
     case.pass2([(100, 120, 30, 40)])
     case.idle(12)
+    case.read(REG_TURNAROUND)
     case.read_set()
     case.read(REG_FULL_SCALE_COUNT)
     check_latest(case, expect_set([lone])[1])
@@ -1009,7 +1031,6 @@ def case_worstcase(seed, width):
     case.idle(20)
     case.read(REG_STATE)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
@@ -1088,6 +1109,7 @@ def case_reset(seed, width):
     case.read(REG_DROP_COUNT)
     case.read(REG_STATUS)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.pass2(frame[:16])
     case.idle(12)
 
@@ -1121,6 +1143,7 @@ def case_reset(seed, width):
     # reset in a turnaround
     frame = random_beats(rng, [5, 25, 45], 150)
     eof_edge = case.frame(frame, read_back=False)
+    case.read(REG_TURNAROUND)
     frame = random_beats(rng, [6, 26], 100)
     eof_edge = case.pass1(frame)
     case.idle(300)
@@ -1129,6 +1152,7 @@ def case_reset(seed, width):
     case.reset()
     case.idle(12)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
     case.until(eof_edge + SETTLED)
     case.pass2(frame[:12])
@@ -1139,11 +1163,13 @@ def case_reset(seed, width):
     # reset in pass 2 with beats in flight
     frame = random_beats(rng, [9, 40], 150)
     eof_edge = case.frame(frame, read_back=False)
+    case.read(REG_TURNAROUND)
     case.until(eof_edge + SETTLED + 200)
     case.idle(1)
     frame = random_beats(rng, [10, 41], 80)
     eof_edge = case.pass1(frame)
     case.settle(eof_edge)
+    case.read(REG_TURNAROUND)
     case.pass2(frame[:40], eof=False)
     case.reset()
     case.pass2(frame[40:], sof=False)
@@ -1284,6 +1310,7 @@ def main():
         if arguments.cases and name not in arguments.cases:
             continue
         case = build(seed, arguments.sweep_width)
+        case.check_turnarounds_read()
         case.write_files(arguments.out)
         print(f"{name}: {len(case.records)} cycles, {len(case.model.pixels)} pixel beats, "
               f"{len(case.model.responses)} response beats")
