@@ -298,17 +298,27 @@ $(SIM)/files.f: design.json
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= '-v $(CELL_MODELS)/primitives.v' '-v $(CELL_MODELS)/sky130_fd_sc_hd.v' tb/$(SRAM).sv > $@
 	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' >> $@
 
+# one Poppy run for each plusargs entry of design.json: folder of the logs, then extra arguments
+define bench_runs
+@mkdir -p $(1)
+@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt
+@failed=0; while read -r arguments; do \
+    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+    if $(POPPY) sim --threads 4 -f $(SIM)/files.f $(2) --top $(TOP)_tb $$arguments > $(1)/$$name.log 2>&1 \
+        && grep -q '^BENCH PASS' $(1)/$$name.log && ! grep -q 'BENCH FAIL' $(1)/$$name.log; then \
+        echo "PASS $$name $$(grep -h '^FIGURE turnaround_cycles\|^FIGURE latency_cycles' $(1)/$$name.log | cut -d' ' -f2- | tr '\n' ' ')"; \
+    else \
+        echo "FAIL $$name: see $(1)/$$name.log"; failed=1; \
+    fi; \
+done < $(1)/runs.txt; exit $$failed
+endef
+
 sim: $(SIM)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM)/runs.txt
-	@failed=0; while read -r arguments; do \
-	    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
-	    if $(POPPY) sim --threads 4 -f $(SIM)/files.f --top $(TOP)_tb $$arguments > $(SIM)/$$name.log 2>&1 \
-	        && grep -q '^BENCH PASS' $(SIM)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM)/$$name.log; then \
-	        echo "PASS $$name"; \
-	    else \
-	        echo "FAIL $$name: see $(SIM)/$$name.log"; failed=1; \
-	    fi; \
-	done < $(SIM)/runs.txt; exit $$failed
+	$(call bench_runs,$(SIM),)
+
+# every run again with the block built at sweep width 4, on the cases generated for that width
+sim-width4: $(SIM)/files.f
+	$(call bench_runs,$(SIM)/width4,tb/$(TOP)_width4.sv --top $(TOP)_width4 +cases=tests/cases_width4)
 
 # spare-cell groups, reach and share
 check-spares: $(CHECK_DEF)
