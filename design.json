@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=random_reset",
       "+test=splits",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=longest"
     ]
   },
   "spec": "doc/interface.rst",

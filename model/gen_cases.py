@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dsc_model as dm  # noqa: E402
+import search_turnaround  # noqa: E402
 from dsc_model import (REG_BOUNDARY, REG_DROP_COUNT, REG_FRAME_COUNT,  # noqa: E402
                        REG_FULL_SCALE_COUNT, REG_ID, REG_K, REG_LOWER, REG_MEAN, REG_MIN_COUNT,
                        REG_MODE, REG_PACKET_DROPS, REG_SEG_COUNT, REG_SEG_CTRL, REG_SIGMA,
@@ -1040,6 +1041,59 @@ def case_worstcase(seed, width):
     return case
 
 
+# Frames with the longest turnarounds found by model/search_turnaround.py, one for each sweep width:
+# SEG_CTRL, MIN_COUNT, the turnaround that the search predicts, and the reference-level marginal.
+# The search's output is copied here; at width 8 one count of level 34 is left out so that the
+# frame fills whole beats, which leaves the turnaround unchanged.
+LONGEST = {
+    8: (0x0E0F, 16, 3044, [
+        4, 0, 0, 7, 0, 0, 0, 3, 0, 0, 8, 2, 2, 4, 0, 5, 0, 1, 0, 8, 6, 3, 4, 28, 31, 8,
+        123, 39, 171, 763, 563, 611, 6923, 11405, 19999, 20000, 0, 7913, 4588, 3279,
+        6045, 1252, 944, 0, 76, 1, 45, 30, 1, 0, 0, 0, 0, 0, 1, 2, 6, 202, 32, 773,
+        1394, 0, 34, 1803]),
+    4: (0x070E, 2, 3532, [
+        0, 1, 3, 2, 0, 0, 1, 1, 0, 5, 0, 0, 1, 1, 0, 0, 2, 0, 4, 8, 8, 0, 13, 1, 0, 0,
+        3, 1, 5, 16, 6, 26, 106, 14, 19, 0, 1, 0, 202, 1113, 2588, 2023, 0, 0, 6139,
+        2608, 2, 0, 20000, 12596, 0, 20000, 2542, 81, 435, 74, 20, 33, 5, 0, 0, 15, 17,
+        1]),
+}
+
+
+def case_longest(seed, width):
+    case = Case("longest", seed, width)
+    rng = case.rng
+    case.reset()
+    seg_ctrl, min_count, cycles, marginal = LONGEST[width]
+
+    # residuals of -1 to 1 level around each reference level, so that every segment has a spread
+    level_pairs = []
+    for level, count in enumerate(marginal):
+        for _ in range(count):
+            level_pairs.append((level, max(0, min(63, level + rng.choice([-1, 0, 0, 1])))))
+    assert len(level_pairs) % 2 == 0
+    beats = level_beats(rng, level_pairs)
+    _, threshold_set = expect_set(beats, seg_ctrl=seg_ctrl, min_count=min_count, sweep_width=width)
+    assert threshold_set.marginal == marginal
+    assert threshold_set.seg_count == 8
+    predicted = search_turnaround.turnaround_cycles(marginal, seg_ctrl, min_count, width)[0]
+    assert predicted == cycles, predicted
+
+    case.write(REG_SEG_CTRL, seg_ctrl)
+    case.write(REG_MIN_COUNT, min_count)
+    case.until(case.clear_done + 4)
+    eof_edge = case.pass1(beats)
+    case.idle(20)
+    case.read(REG_STATE)
+    case.settle(eof_edge)
+    case.read_set()
+    case.read_counters()
+    case.idle(16)
+    case.pass2(beats[:4096] + [(0, 255, 255, 0), (128, 0, 0, 200), (252, 255, 64, 72)])
+    case.finish()
+    check_latest(case, threshold_set)
+    return case
+
+
 def case_scan_clock(seed, width):
     case = Case("scan_clock", seed, width)
     rng = case.rng
@@ -1296,6 +1350,7 @@ CASES = [
     ("random_reset", case_random_reset, 9),
     ("splits", case_splits, 10),
     ("scan_clock", case_scan_clock, 11),
+    ("longest", case_longest, 12),
 ]
 
 
