@@ -202,6 +202,28 @@ The worst case is 1,474 + 200 x I cycles at width 8 and 2,498 + 200 x I at width
 iteration limit after its clamp: 3,674 cycles at width 8 (I = 11) and 3,698 at width 4 (I = 6),
 within the 4,000 cycles allowed.
 
+Data falls well short of this bound, which takes every split of every level through the whole
+limit and lets each iteration scan all 16 rows of the marginal. A split runs to the limit only if
+its threshold moves at every iteration, always in the same direction, so a level-1 split that runs
+11 iterations ends well away from the middle and leaves one half too narrow for a long split. The
+ranges of level 3 are narrower still, and the first range of levels 2 and 3 spans fewer than 16
+rows. The longest turnarounds found come from a seeded search of the reference model over
+marginals and segmentation settings, and the RTL measures exactly the same lengths on those frames
+(bench run ``longest``):
+
+==============================  ==============  ==============
+Figure                          Width 8         Width 4
+==============================  ==============  ==============
+derived bound                   3,674           3,698
+longest found and measured      3,044           3,532
+split iterations                51 of 77        37 of 42
+segmentation cycles             1,580 of 2,210  1,044 of 1,210
+==============================  ==============  ==============
+
+In level order, the seven splits of the width-8 frame run 11, 11, 7, 11, 5, 5 and 1 iterations,
+and those of the width-4 frame 6, 6, 6, 6, 5, 2 and 6. The search is not exhaustive, so a longer
+frame may exist, but none can exceed the bound.
+
 The turnaround is complete at the edge at which its set becomes pending. ``TURNAROUND`` then holds
 its length: the number of edges from the edge that sampled the pass-1 ``eof`` beat to that edge.
 ``FRAME_COUNT`` increments at the same edge, for valid and invalid frames alike.
