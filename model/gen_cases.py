@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dsc_model as dm  # noqa: E402
+import search_turnaround  # noqa: E402
 from dsc_model import (REG_BOUNDARY, REG_DROP_COUNT, REG_FRAME_COUNT,  # noqa: E402
                        REG_FULL_SCALE_COUNT, REG_ID, REG_K, REG_LOWER, REG_MEAN, REG_MIN_COUNT,
                        REG_MODE, REG_PACKET_DROPS, REG_SEG_COUNT, REG_SEG_CTRL, REG_SIGMA,
@@ -143,7 +144,7 @@ class Case:
 
     def read_counters(self):
         for index in (REG_STATUS, REG_FRAME_COUNT, REG_DROP_COUNT, REG_PACKET_DROPS,
-                      REG_FULL_SCALE_COUNT, REG_STATE):
+                      REG_TURNAROUND, REG_FULL_SCALE_COUNT, REG_STATE):
             self.read(index)
 
     def settle(self, eof_edge):
@@ -182,6 +183,23 @@ class Case:
             if not any(window):
                 expected.append(edge + dm.PASS2_LATENCY)
         assert expected == [item.edge for item in self.model.pixels], self.name
+
+    def check_turnarounds_read(self):
+        """Every completed turnaround is read back before the next one completes or a reset, so
+        that the testbench reports the longest of the case."""
+        timeline = [(edge, what) for edge, what in self.model.events
+                    if what in ("reset", "turnaround complete")]
+        timeline += [(item.request_eof + dm.READ_EDGE, "turnaround read")
+                     for item in self.model.responses if item.kind == 1]
+        unread = None
+        for edge, what in sorted(timeline):
+            if what == "turnaround read":
+                unread = None
+                continue
+            assert unread is None, f"{self.name}: turnaround completed at edge {unread} not read"
+            if what == "turnaround complete":
+                unread = edge
+        assert unread is None, f"{self.name}: turnaround completed at edge {unread} not read"
 
     def write_files(self, directory):
         stim = [f"{len(self.records):x}"]
@@ -268,7 +286,6 @@ def case_workload(seed, width):
     case.idle(12)
     case.read(REG_STATE)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
@@ -438,7 +455,6 @@ def case_saturation(seed, width):
     case.until(case.clear_done + 4)
     eof_edge = case.pass1(beats)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
@@ -693,6 +709,7 @@ def case_order(seed, width):
         position += 1
         case.idle(97)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
 
     # a sof inside the open pass 2 takes the pending set
@@ -720,6 +737,7 @@ def case_order(seed, width):
     case.write(REG_SEG_CTRL, 0x0608)
     case.write(REG_K, 0x30)
     case.settle(eof_b)
+    case.read(REG_TURNAROUND)
     check_latest(case, set_b)
     frame_c = random_beats(rng, [3, 4, 25, 45], 150, spread=3)
     case.idle(4)
@@ -735,6 +753,7 @@ def case_order(seed, width):
     case.read(REG_STATE)
     case.read_set()
     case.settle(eof_c)
+    case.read(REG_TURNAROUND)
     set_c = expect_set(frame_c)[1]
     check_latest(case, set_c)
 
@@ -750,6 +769,7 @@ def case_order(seed, width):
     case.read(REG_STATUS)
     case.settle(eof_d)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
     case.read_set()
     case.pass2(frame_d[:20])
@@ -762,6 +782,7 @@ def case_order(seed, width):
     eof_e = case.pass1(frame_e)
     case.settle(eof_e)
     case.read(REG_STATE)
+    case.read(REG_TURNAROUND)
     frame_f = random_beats(rng, [20, 21], 60)
     case.pass1(frame_f[:30], eof=False)
     case.beat(dm.PASS_ONE, pixel_word(*frame_f[30]), sof=1)
@@ -769,6 +790,7 @@ def case_order(seed, width):
     case.settle(eof_f)
     case.read(REG_STATE)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read_set()
     check_latest(case, expect_set(frame_e)[1])
     case.pass2(frame_e[:20])
@@ -784,6 +806,7 @@ def case_order(seed, width):
     case.pass2([lone])
     case.pass2([(100, 120, 30, 40)])
     case.idle(12)
+    case.read(REG_TURNAROUND)
     case.read_set()
     case.read(REG_FULL_SCALE_COUNT)
     check_latest(case, expect_set([lone])[1])
@@ -1009,11 +1032,63 @@ def case_worstcase(seed, width):
     case.idle(20)
     case.read(REG_STATE)
     case.settle(eof_edge)
-    case.read(REG_TURNAROUND)
     case.read_set()
     case.read_counters()
     case.idle(16)
     case.pass2(beats)
+    case.finish()
+    check_latest(case, threshold_set)
+    return case
+
+
+# Frames with the longest turnarounds found by model/search_turnaround.py, one for each sweep width:
+# SEG_CTRL, MIN_COUNT, the turnaround that the search predicts, and the reference-level marginal.
+# The search's output is copied here; at width 8 one count of level 34 is left out so that the
+# frame fills whole beats, which leaves the turnaround unchanged.
+LONGEST = {
+    8: (0x0E0F, 16, 3044, [
+        4, 0, 0, 7, 0, 0, 0, 3, 0, 0, 8, 2, 2, 4, 0, 5, 0, 1, 0, 8, 6, 3, 4, 28, 31, 8,
+        123, 39, 171, 763, 563, 611, 6923, 11405, 19999, 20000, 0, 7913, 4588, 3279,
+        6045, 1252, 944, 0, 76, 1, 45, 30, 1, 0, 0, 0, 0, 0, 1, 2, 6, 202, 32, 773,
+        1394, 0, 34, 1803]),
+    4: (0x070E, 2, 3532, [
+        0, 1, 3, 2, 0, 0, 1, 1, 0, 5, 0, 0, 1, 1, 0, 0, 2, 0, 4, 8, 8, 0, 13, 1, 0, 0,
+        3, 1, 5, 16, 6, 26, 106, 14, 19, 0, 1, 0, 202, 1113, 2588, 2023, 0, 0, 6139,
+        2608, 2, 0, 20000, 12596, 0, 20000, 2542, 81, 435, 74, 20, 33, 5, 0, 0, 15, 17,
+        1]),
+}
+
+
+def case_longest(seed, width):
+    case = Case("longest", seed, width)
+    rng = case.rng
+    case.reset()
+    seg_ctrl, min_count, cycles, marginal = LONGEST[width]
+
+    # residuals of -1 to 1 level around each reference level, so that every segment has a spread
+    level_pairs = []
+    for level, count in enumerate(marginal):
+        for _ in range(count):
+            level_pairs.append((level, max(0, min(63, level + rng.choice([-1, 0, 0, 1])))))
+    assert len(level_pairs) % 2 == 0
+    beats = level_beats(rng, level_pairs)
+    _, threshold_set = expect_set(beats, seg_ctrl=seg_ctrl, min_count=min_count, sweep_width=width)
+    assert threshold_set.marginal == marginal
+    assert threshold_set.seg_count == 8
+    predicted = search_turnaround.turnaround_cycles(marginal, seg_ctrl, min_count, width)[0]
+    assert predicted == cycles, predicted
+
+    case.write(REG_SEG_CTRL, seg_ctrl)
+    case.write(REG_MIN_COUNT, min_count)
+    case.until(case.clear_done + 4)
+    eof_edge = case.pass1(beats)
+    case.idle(20)
+    case.read(REG_STATE)
+    case.settle(eof_edge)
+    case.read_set()
+    case.read_counters()
+    case.idle(16)
+    case.pass2(beats[:4096] + [(0, 255, 255, 0), (128, 0, 0, 200), (252, 255, 64, 72)])
     case.finish()
     check_latest(case, threshold_set)
     return case
@@ -1088,6 +1163,7 @@ def case_reset(seed, width):
     case.read(REG_DROP_COUNT)
     case.read(REG_STATUS)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.pass2(frame[:16])
     case.idle(12)
 
@@ -1121,6 +1197,7 @@ def case_reset(seed, width):
     # reset in a turnaround
     frame = random_beats(rng, [5, 25, 45], 150)
     eof_edge = case.frame(frame, read_back=False)
+    case.read(REG_TURNAROUND)
     frame = random_beats(rng, [6, 26], 100)
     eof_edge = case.pass1(frame)
     case.idle(300)
@@ -1129,6 +1206,7 @@ def case_reset(seed, width):
     case.reset()
     case.idle(12)
     case.read(REG_FRAME_COUNT)
+    case.read(REG_TURNAROUND)
     case.read(REG_STATE)
     case.until(eof_edge + SETTLED)
     case.pass2(frame[:12])
@@ -1139,11 +1217,13 @@ def case_reset(seed, width):
     # reset in pass 2 with beats in flight
     frame = random_beats(rng, [9, 40], 150)
     eof_edge = case.frame(frame, read_back=False)
+    case.read(REG_TURNAROUND)
     case.until(eof_edge + SETTLED + 200)
     case.idle(1)
     frame = random_beats(rng, [10, 41], 80)
     eof_edge = case.pass1(frame)
     case.settle(eof_edge)
+    case.read(REG_TURNAROUND)
     case.pass2(frame[:40], eof=False)
     case.reset()
     case.pass2(frame[40:], sof=False)
@@ -1270,6 +1350,7 @@ CASES = [
     ("random_reset", case_random_reset, 9),
     ("splits", case_splits, 10),
     ("scan_clock", case_scan_clock, 11),
+    ("longest", case_longest, 12),
 ]
 
 
@@ -1284,6 +1365,7 @@ def main():
         if arguments.cases and name not in arguments.cases:
             continue
         case = build(seed, arguments.sweep_width)
+        case.check_turnarounds_read()
         case.write_files(arguments.out)
         print(f"{name}: {len(case.records)} cycles, {len(case.model.pixels)} pixel beats, "
               f"{len(case.model.responses)} response beats")
