@@ -60,8 +60,7 @@
       "+test=reset",
       "+test=random_reset",
       "+test=splits",
-      "+test=scan_clock",
-      "+test=longest"
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

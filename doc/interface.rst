@@ -209,7 +209,7 @@ its threshold moves at every iteration, always in the same direction, so a level
 ranges of level 3 are narrower still, and the first range of levels 2 and 3 spans fewer than 16
 rows. The longest turnarounds found come from a seeded search of the reference model over
 marginals and segmentation settings, and the RTL measures exactly the same lengths on those frames
-(bench run ``longest``):
+(the second frame of bench run ``worstcase``):
 
 ==============================  ==============  ==============
 Figure                          Width 8         Width 4

@@ -1036,6 +1036,10 @@ def case_worstcase(seed, width):
     case.read_counters()
     case.idle(16)
     case.pass2(beats)
+    check_latest(case, threshold_set)
+
+    # then the longest turnaround found, as a frame of its own
+    threshold_set = longest_frame(case, width)
     case.finish()
     check_latest(case, threshold_set)
     return case
@@ -1059,8 +1063,8 @@ LONGEST = {
 }
 
 
-def case_longest(seed, width):
-    case = Case("longest", seed, width)
+def longest_frame(case, width):
+    """The frame of LONGEST for the width, from a reset, read back and replayed."""
     rng = case.rng
     case.reset()
     seg_ctrl, min_count, cycles, marginal = LONGEST[width]
@@ -1089,9 +1093,7 @@ def case_longest(seed, width):
     case.read_counters()
     case.idle(16)
     case.pass2(beats[:4096] + [(0, 255, 255, 0), (128, 0, 0, 200), (252, 255, 64, 72)])
-    case.finish()
-    check_latest(case, threshold_set)
-    return case
+    return threshold_set
 
 
 def case_scan_clock(seed, width):
@@ -1350,7 +1352,6 @@ CASES = [
     ("random_reset", case_random_reset, 9),
     ("splits", case_splits, 10),
     ("scan_clock", case_scan_clock, 11),
-    ("longest", case_longest, 12),
 ]
 
 
