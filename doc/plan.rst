@@ -96,7 +96,9 @@ pipeline) and two 10-cycle divides for each of its 2^(L-1) splits, 200 cycles fo
 together with their setup cycles; sweep B takes 524 cycles and the thresholds 50 per segment. The
 worst case is therefore 1,474 + 200 x I cycles, where I is the iteration limit: 3,674 at the clamp of
 11, within the 4,000 allowed. At width 4 the sweeps take about 1,040 cycles each and the clamp is 6,
-for 3,698. The bench's workload frame measured 1,740 cycles.
+for 3,698. The bench's workload frame measured 1,740 cycles, and the longest frame that a search
+of the reference model found measures 3,044 (3,532 at width 4), because data cannot make every
+split run to the clamp (Pembroke-DSC interface specification, Turnaround).
 
 The divides dominate segmentation, and the plan's first estimate counted a separate scan per level
 to find the occupied range. The RTL takes that range from the marginal as sweep A writes it, and
