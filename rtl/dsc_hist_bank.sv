@@ -65,6 +65,7 @@ module dsc_hist_bank
   logic [15:0] other_in;
   logic [15:0] carry;
   logic        count_full;
+  (* keep = "true" *) logic saturated;
   logic [15:0] count_out;
 
   // forwarding entries, one and two cycles old, kept as {count, other half}
@@ -190,14 +191,17 @@ module dsc_hist_bank
     far_other <= near_other;
   end
 
-  // saturation event, only an update selects a source
+  // Saturation event, only an update selects a source. The register is kept although nothing
+  // reads it yet, so that the sticky STATUS flag of a later metal change can take it here.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sat_event <= 1'b0;
+      saturated <= 1'b0;
     end else begin
-      sat_event <= count_full;
+      saturated <= count_full;
     end
   end
+
+  assign sat_event = saturated;
 
   // sweep read
   assign sweep_word = read_word;
