@@ -524,8 +524,8 @@ the initial clear and the reads and clears of the turnaround never set the bit. 
 every count is 0 again, so the bit reports a saturation in any pass 1 since the last read of
 ``STATUS`` that cleared it.
 
-For a saturating pair sampled at *W*, the bit is set at edge *W* + 6, so a read of ``STATUS``
-carried out at *W* + 7 or later returns it. The bit then follows the rules of the other ``STATUS``
+For a saturating pair sampled at *W*, the bit is set at edge *W* + 7, so a read of ``STATUS``
+carried out at *W* + 8 or later returns it. The bit then follows the rules of the other ``STATUS``
 bits:
 
 - A read of ``STATUS`` returns the bit as it stands at the read edge and clears it at that edge.

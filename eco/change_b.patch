@@ -39,26 +39,6 @@ Change B: sticky STATUS bit 4, set when an update finds its count already at 65,
  
    // counters
    always_ff @(posedge clk) begin
---- a/rtl/dsc_hist_bank.sv
-+++ b/rtl/dsc_hist_bank.sv
-@@ -190,14 +190,9 @@
-     far_other <= near_other;
-   end
- 
--  // saturation event, only an update selects a source
--  always_ff @(posedge clk) begin
--    if (rst) begin
--      sat_event <= 1'b0;
--    end else begin
--      sat_event <= count_full;
--    end
--  end
-+  // The saturation event leaves straight from the detect, without a register, because the base
-+  // layout has none. Only an update selects a source, so nothing else looks full.
-+  assign sat_event = count_full;
- 
-   // sweep read
-   assign sweep_word = read_word;
 --- a/rtl/pembroke_dsc.sv
 +++ b/rtl/pembroke_dsc.sv
 @@ -92,6 +92,11 @@

@@ -85,7 +85,7 @@ CLEAR_STATE_UNSURE_BEFORE = 40
 GUARD_CYCLES = 8
 
 # Change B sets STATUS.SATURATED exactly this many edges after the saturating beat.
-SATURATION_EDGE = 6
+SATURATION_EDGE = 7
 
 # Record bits beyond the beat: a cycle of the shift clock with scan_en high, and the scan_in level.
 SHIFT_CYCLE = 0x40
