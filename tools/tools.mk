@@ -330,3 +330,38 @@ clock-report: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clock_$(run).txt)
 	@cat $^ > $(CHECKS)/clock_report.txt
 	@cat $(CHECKS)/clock_report.txt
 	@if grep -q '^FAIL' $(CHECKS)/clock_report.txt; then echo "CLOCK FAIL: see $(CHECKS)/clock_report.txt"; exit 1; fi
+
+# Mutant proofs. The mutated copy of the RTL is synthesized, eqcheck proves the netlist equal to
+# the mutated RTL register by register, and then, in mode reset, equal to the design's module
+# from a reset of 4 cycles, with the registers that no reset sets powering up alike in both.
+# Mutant 98 is one that the testbench catches, so its second job must find the difference.
+MUTANTS := build/proofs
+MUTANT_TOP_93 := dsc_input
+MUTANT_TOP_98 := dsc_input
+MUTANT_RESET_dsc_input := rst
+MUTANT_EXPECT_93 := 0
+MUTANT_EXPECT_98 := 1
+
+$(MUTANTS)/mutant_%/files.txt: proofs/mutate.py proofs/mutants.toml $(RTL_FILES)
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $* $(@D)
+
+$(MUTANTS)/mutant_%/eq/in/mutant.v: $(MUTANTS)/mutant_%/files.txt tools/mutant_synthesis_job.yaml tools/mutant_reset_job.yaml
+	@rm -rf $(MUTANTS)/mutant_$*/eq && mkdir -p $(@D)
+	$(eval top := $(MUTANT_TOP_$*))
+	$(GATESYN) ref --top $(top) --lib $(SLOW_LIB) -o $(@D)/design.v rtl/dsc_pkg.sv rtl/$(top).sv > $(@D)/design_ref.log 2>&1
+	$(GATESYN) ref --top $(top) --lib $(SLOW_LIB) -o $(@D)/mutant_rtl.v $(MUTANTS)/mutant_$*/rtl/dsc_pkg.sv $(MUTANTS)/mutant_$*/rtl/$(top).sv > $(@D)/mutant_ref.log 2>&1
+	$(GATESYN) --top $(top) --lib $(SLOW_LIB) --same-polarity --keep-power-up --registers keep --threads 4 \
+	    --stages $(@D)/../stages -o $@ $(MUTANTS)/mutant_$*/rtl/dsc_pkg.sv $(MUTANTS)/mutant_$*/rtl/$(top).sv > $(@D)/synthesis.log 2>&1 \
+	    || { tail -20 $(@D)/synthesis.log; exit 1; }
+	sed -e 's|@TOP@|$(top)|g' -e 's|@SLOW_LIB@|$(realpath $(SLOW_LIB))|' tools/mutant_synthesis_job.yaml > $(@D)/../synthesis.yaml
+	sed -e 's|@TOP@|$(top)|g' -e 's|@SLOW_LIB@|$(realpath $(SLOW_LIB))|' -e 's|@RESET@|$(MUTANT_RESET_$(top))|' tools/mutant_reset_job.yaml > $(@D)/../reset.yaml
+
+mutant-proof-%: $(MUTANTS)/mutant_%/eq/in/mutant.v
+	cd $$(realpath $(MUTANTS)/mutant_$*/eq) && $(EQCHECK) --config synthesis.yaml > synthesis.out 2>&1 \
+	    || { tail -5 synthesis.out; echo "MUTANT $*: the netlist is not proved equal to the mutated RTL"; exit 1; }
+	@grep -h 'Verdict' $(MUTANTS)/mutant_$*/eq/synthesis.log | tail -1
+	cd $$(realpath $(MUTANTS)/mutant_$*/eq) && { $(EQCHECK) --config reset.yaml > reset.out 2>&1; echo $$? > reset.rc; }
+	@grep -h 'Verdict' $(MUTANTS)/mutant_$*/eq/reset.log | tail -1
+	@rc=$$(cat $(MUTANTS)/mutant_$*/eq/reset.rc); if [ "$$rc" = "$(MUTANT_EXPECT_$*)" ]; then \
+	    echo "MUTANT $*: exit $$rc from reset, as expected"; else echo "MUTANT $*: exit $$rc from reset, expected $(MUTANT_EXPECT_$*)"; exit 1; fi
