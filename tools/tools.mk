@@ -336,9 +336,17 @@ clock-report: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clock_$(run).txt)
 # from a reset of 4 cycles, with the registers that no reset sets powering up alike in both.
 # Mutant 98 is one that the testbench catches, so its second job must find the difference.
 MUTANTS := build/proofs
+# Mutants 4 and 16 change their module's outputs, so at that scope they are expected to differ;
+# their jobs only show where.
+MUTANT_TOP_4 := dsc_lane_feed
+MUTANT_TOP_16 := dsc_reset
 MUTANT_TOP_93 := dsc_input
 MUTANT_TOP_98 := dsc_input
-MUTANT_RESET_dsc_input := rst
+MUTANT_RESET_dsc_input := rst: 1
+MUTANT_RESET_dsc_lane_feed := rst_head: 1, rst_tail: 1
+MUTANT_RESET_dsc_reset := rst_n: 0
+MUTANT_EXPECT_4 := 1
+MUTANT_EXPECT_16 := 1
 MUTANT_EXPECT_93 := 0
 MUTANT_EXPECT_98 := 1
 
