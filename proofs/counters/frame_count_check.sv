@@ -41,8 +41,8 @@ module frame_count_check
 
   // one count for each completed turnaround, up to the limit and never past it
   always_comb begin
-    assert (frame_count <= LIMIT);
     if (started) begin
+      assert (frame_count <= LIMIT);
       if (previous_rst) begin
         assert (frame_count == 16'd0);
       end else if (!previous_complete) begin

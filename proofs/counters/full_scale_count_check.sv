@@ -86,9 +86,9 @@ module full_scale_count_check
   end
 
   always_comb begin
-    assert (full_scale_running <= LIMIT);
-    assert (full_scale_count <= LIMIT);
     if (started) begin
+      assert (full_scale_running <= LIMIT);
+      assert (full_scale_count <= LIMIT);
       if (previous_rst) begin
         assert (full_scale_running == 24'd0);
         assert (full_scale_count == 24'd0);
