@@ -31,6 +31,18 @@ module sweep_index_check
     end
   end
 
+  // The clock toggles at every step of the solver's global clock.
+  (* gclk *) logic global_clock;
+  logic previous_clk = 1'b0;
+
+  always_ff @(posedge global_clock) begin
+    previous_clk <= clk;
+  end
+
+  always_comb begin
+    assume (clk != previous_clk);
+  end
+
   // The run starts in reset, both registers alike, and stays in functional mode.
   logic started = 1'b0;
 
