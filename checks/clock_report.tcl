@@ -7,11 +7,12 @@ set_thread_count 4
 lassign [split $::env(CLOCK_RUN) _] mode corner
 set database $::env(CHECK_ODB)
 set checks_dir $::env(CHECKS)
-if {![dict exists $corner_libs $corner]} {
+set report_libs [dict replace $corner_libs typical $typical_lib]
+if {![dict exists $report_libs $corner]} {
     error "clock report: no corner $corner"
 }
 
-read_liberty [dict get $corner_libs $corner]
+read_liberty [dict get $report_libs $corner]
 read_liberty $sram_lib
 read_db $database
 set block [ord::get_db_block]
@@ -80,7 +81,7 @@ proc spread {pins} {
     return [list [lindex $first 1] [expr {$sum / [llength $pins]}] [lindex $last 1] [lindex $first 0] [lindex $last 0]]
 }
 
-set lines [list "mode $mode, corner $corner ([file rootname [file tail [dict get $corner_libs $corner]]]), $wires"]
+set lines [list "mode $mode, corner $corner ([file rootname [file tail [dict get $report_libs $corner]]]), $wires"]
 set faults {}
 if {[llength $registers] == 0} {
     lappend faults "no clocked register"

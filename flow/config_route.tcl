@@ -36,13 +36,42 @@ set spare_share 0.036
 # width of a group's block of cells before it is legalized
 set spare_block_width 22.0
 
-# Clock tree. Its insertion delay is about 4.8 ns at the slow corner, and the tree builder balances
-# the branches to about 4% of that. With the routes and the 5% derate the flops' arrivals spread
-# by 0.24 ns at the slow corner and 0.10 ns at the fast one. A lower limit, sharper edges and evening
-# out the placed or routed tree gained nothing, so the bound is 0.25 ns, within the 2% of the
-# period that sign-off allows the port registers on either side of the mean.
+# Clock tree: a trunk from the clock mux to the middle of the core, halved three times along the
+# centre channel into eight slice taps, a tap for each bank and its memory, and leaf trees from the
+# taps and the clock gates. The leaf trees are built to the same skew limit that the clock report
+# holds the routed layout to.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.25
+set clock_max_skew 0.15
+
+# Trunk cells drive at most clock_trunk_reach of wire each. Inverters are about twice as fast as
+# buffers of the same size on these loads, so only the root beside the mux is a buffer.
+set clock_trunk_root sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_trunk_reach 1000.0
+set clock_tap_levels 3
+
+# Clock gates are copied for each slice and each group of clock_gate_copy_max registers, and
+# parts under clock_gate_copy_min registers stay with the gate.
+set clock_gate_copy_min 4
+set clock_gate_copy_max 64
+
+# Balancing: cell sizes that a tap, a clock gate or a leaf buffer may take, from the fastest, the
+# delay cells, and the slew above which a tap or gate keeps its size.
+set clock_tap_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set clock_gate_sizes {4 2 1}
+set clock_leaf_sizes {16 12 8 6 4 2}
+set clock_pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_pad_tolerance 0.02
+set clock_branch_max_slew 0.35
+
+# Corrections stop after clock_balance_steps, or once the skew on the trial routes is
+# clock_balance_margin under the limit. Branches whose earliest pin lies within clock_balance_band
+# of the earliest move together. Trial routes are global unless clock_balance_detailed is set,
+# which routes and extracts each trial at about twice the run time.
+set clock_balance_steps 40
+set clock_balance_margin 0.03
+set clock_balance_band 0.03
+set clock_balance_detailed 0
 
 # Slew aimed at the flops' clock pins at the slow corner, which leaves them near 130 ps at the
 # typical corner against sign-off's 150 ps.

@@ -10,9 +10,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The spares joined the scan enable tree, and its leaves are buffered again for their new loads.
 repair_design
 
-# Both clocks pass the clock mux, and the tree grows from its output: one tree reaches every flop,
-# both clock pins of each macro and the clock gates, whose branches are balanced with the rest.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
+# Both clocks pass the clock mux, and one tree from its output reaches every flop, both clock pins
+# of each macro and the clock gates.
+source flow/clock_trunk.tcl
 report_clock_latency
 
 # The port budgets count from the mean arrival at the registers, which the tree has now fixed.
