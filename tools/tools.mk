@@ -112,7 +112,7 @@ $(STAMPS)/spares.sum: flow/spares.tcl $(ROUTE_INPUTS) $(FLOW)/5_placed.odb FORCE
 $(FLOW)/6_spares.odb: $(STAMPS)/spares.sum
 	$(call layout,spares)
 
-$(STAMPS)/cts.sum: flow/cts.tcl $(ROUTE_INPUTS) $(FLOW)/6_spares.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl $(wildcard flow/clock_*.tcl) $(ROUTE_INPUTS) $(FLOW)/6_spares.odb FORCE
 	$(stamp)
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
@@ -319,7 +319,7 @@ check-spares: $(CHECK_DEF)
 	@cat $(CHECKS)/spares.txt
 
 # clock insertion delay and skew, one laypnr session for each mode and corner
-CLOCK_RUNS := func_slow func_fast shift_slow shift_fast
+CLOCK_RUNS := func_slow func_typical func_fast shift_slow shift_fast
 
 $(CHECKS)/clock_%.txt: checks/clock_report.tcl $(CHECK_ODB) FORCE
 	@mkdir -p $(CHECKS)
