@@ -47,9 +47,10 @@ Results
 
 Insertion delay and skew are from ``checks/clock_report.tcl`` on the routed layouts with extracted
 wires, late arrivals with the 5% derate, over the 7,569 register clock pins in the functional mode.
-Clock power is the clock group of ``report_power`` at the typical corner with the extracted
-typical wires and default activity (not ``signoff run --only power``, which was not run). The stock
-column is the routed layout of run 3.
+Clock power is sign-off's clock group on its workload run at the typical corner
+(``signoff run --only power``, run on each layout), and the clock group of ``report_power`` at the
+typical corner with extracted typical wires and default activity. The stock column is the routed
+layout of run 3.
 
 =====================================  ======================  ======================
 Figure                                 Stock tree (run 3)      Own tree (run 5)
@@ -61,7 +62,8 @@ skew at ss                             0.204 ns                0.261 ns
 skew at tt                             0.148 ns                0.168 ns
 skew at ff                             0.117 ns                0.124 ns
 memories' clock pins from the mean     -0.028 ns at ss         +0.035 ns at ss
-clock power, tt                        8.09 mW                 9.05 mW
+clock power, tt, sign-off workload     10.73 mW of 110.20      11.35 mW of 110.81
+clock power, tt, default activity      8.09 mW                 9.05 mW
 clock buffers and inverters            784                     967
 clock gates                            94                      148
 hold buffers (tree, global route)      319 + 684               39 + 18
@@ -120,8 +122,8 @@ Which tree is kept
 The own tree is kept. It cuts the insertion delay by 1.37 ns at the slow corner, 0.70 ns at the
 typical corner and 0.43 ns at the fast one, which is the figure that the top balances four blocks
 against, and it cuts the hold buffers from 1,003 to 57, with setup slack within 0.05 ns of the stock
-tree's. It costs 0.06 ns of skew at the slow corner, 0.96 mW of clock power and 14 edges of global
-route overflow that detailed routing cleared.
+tree's. It costs 0.06 ns of skew at the slow corner, 0.6 mW of clock power on the workload (0.5% of the
+block's power) and 14 edges of global route overflow that detailed routing cleared.
 
 The clock report's bound is back at 0.15 ns, the figure that the tree is built to. The routed
 layout misses it at the slow corner (0.261 ns) and the typical one (0.168 ns) and meets it at the
@@ -160,6 +162,8 @@ Not done
 - The equivalence check runs on the placed netlist, before the tree, so the copies of the clock
   gates are covered only by the scan shift and four-state runs of the routed netlist
   (``make checks``), which passed.
-- ``signoff run --only power`` was not run, and the clock power above uses default activity.
+- The rest of sign-off (DRC, LVS, antennas, IR drop, the RTL comparison) was not run on this layout.
+- The block's hand-off views were not rebuilt, so its Liberty views still carry the stock tree's
+  latency until ``make views`` runs.
 - The shift mode is timed by the clock report, but the tree is balanced in the functional mode
   only (both clocks share the tree behind the mux).
