@@ -161,3 +161,70 @@ Second set of cases
      - A ``sof`` inside an open pass 1 sets ``STATUS.PASS1_RESTART`` and marks the frame invalid;
        its turnaround still clears the histogram and its pass 2 leaves unclassified.
      - ``order``: a pass 1 restarted in the middle.
+
+Review of the first full pass
+-----------------------------
+
+The signed-off layout of run 3 was read as the block's hand-off would be read (constraints,
+floorplan, flow, run records, layout picture and worst paths), and the figures that a top-level
+integrator could not accept were worked back to their cause. F6 came later, from the first layout
+of Change B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case or figure
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The memories' delays were scaled by 10% at every corner. The kit's ``dfxtp_1`` is 1.83 to
+       1.92 times slower at ss than at tt, so the read data at ss comes 0.96 ns after the falling
+       edge rather than 0.50 ns.
+     - serious
+     - Corner factors from the kit's flip-flops and buffers (2.10 on late delays and 2.31 on setup
+       at ss, 0.57 on early delays at ff), derived in the plan. Every memory path closes with them.
+     - run 4, and the whole sign-off of run 7
+   * - F2
+     - The stock clock tree took 5.29 ns of insertion at ss (41% of the period) and 0.204 ns of
+       skew, and the skew bound had been raised to 0.25 ns after four settings-only attempts.
+     - serious
+     - A designed tree: a trunk along the centre channel with a tap for each slice and each bank,
+       clock gates copied beside their registers, leaf trees from the taps, and the bound back at
+       0.15 ns. Insertion falls to 4.14 ns at ss and hold buffers from 1,003 to 57, but skew stays
+       near 0.26 ns at ss, so ``make clock-report`` misses its bound; the miss is listed.
+     - run 5, run 7, ``make clock-report``
+   * - F3
+     - The IR drop of 0.051% fed every met5 strap along its whole length, which the top cannot do:
+       sky130 has no layer above met5.
+     - serious
+     - Sign-off feeds each strap at its west and east ends, where the top joins them (0.42% on
+       ``VPWR``). A current-density check of the supply segments and vias against the technology
+       LEF's limits runs in ``make checks``; fed from one edge only, via4 is over its limit, so the
+       top must join both edges.
+     - run 6, ``make check-current``
+   * - F4
+     - Metal density was never checked, and fill at the top cannot reach inside a hard macro.
+     - moderate
+     - The kit's density rules run in sign-off. They pass without fill (largest 21.3% on met1, bound
+       60%).
+     - run 6, and the whole sign-off of run 7
+   * - F5
+     - No run reached the derived worst turnaround (longest 2,374 cycles against 3,674); four
+       mutants survived unproved; two counters were never taken to saturation; width 4 was never
+       simulated.
+     - moderate
+     - A search of the reference model finds a 3,044-cycle frame, run as the second frame of
+       ``worstcase``; mutant 93 is proved equivalent from reset and 4, 16 and 108 stay listed; both
+       counters' saturation is proved; every run passes at width 4 (longest 3,532 cycles).
+     - ``worstcase``; ``make mutant-proofs``, ``make counter-proofs``; ``make sim-width4``
+   * - F6
+     - Synthesis dropped the eight banks' saturation event registers, which nothing read in the
+       base, so Change B could take only the unregistered detect, 6.6 ns short of setup at ss
+       across the die.
+     - serious
+     - The registers are kept through synthesis, as the plan intended, and Change B takes them;
+       ``STATUS.SATURATED`` is then set at *W* + 7.
+     - runs 7 and 9, ``saturated``
