@@ -15,6 +15,12 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# A fresh check of the written layout can find a net exactly at a ratio limit that the router's own
+# count passes, so every net within 10% of a limit gets its diode now and the router runs again.
+repair_antennas $diode_cell -ratio_margin 10
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 set drc [detailed_route_num_drvs]
 set antennas [check_antennas]
 puts "route: $drc violations, $antennas antenna violations"
