@@ -39,6 +39,7 @@ eco_rtl_files = $(patsubst rtl/%,$(ECO)/rtl_$(1)/%,$(RTL_FILES))
 
 include tools/tools.mk
 include tools/eco_synth.mk
+include tools/eco_layout.mk
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/1_floorplan.odb
@@ -63,6 +64,22 @@ checks: scan-sim xsim check-spares clock-report
 
 # the whole build from the sources to the GDS and the views, the project's own checks, then sign-off
 signoff: layout views checks signoff-run
+
+# The respin's layouts: each change is a script on the routed layout before it, Change B of the
+# respin on the Change A layout. Each GDS is compared with the base GDS by XOR, which must be clean
+# up to li1.
+.PHONY: eco eco-a eco-b eco-respin eco-xor eco-pictures
+eco-a: $(ECO)/a/final/$(TOP).gds
+eco-b: $(ECO)/b/final/$(TOP).gds
+eco-respin: $(ECO)/respin/final/$(TOP).gds
+eco: eco-a eco-b eco-respin
+eco-pictures: $(foreach variant,$(ECO_VARIANTS),$(ECO)/$(variant)/layout_eco.png)
+
+eco-xor-%: checks/gds_xor.py $(FLOW)/final/$(TOP).gds $(ECO)/%/final/$(TOP).gds
+	$(KLAYOUT) -r checks/gds_xor.py -rd base=$(FLOW)/final/$(TOP).gds -rd changed=$(ECO)/$*/final/$(TOP).gds \
+	    -rd report=$(ECO)/$*/reports/xor.txt -rd threads=8
+
+eco-xor: $(foreach variant,$(ECO_VARIANTS),eco-xor-$(variant))
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,4 +1,5 @@
-"""Spare-cell groups, their reach and their share of the instances, on a placed or routed DEF.
+"""Spare-cell groups, the groups left complete, their reach and their share of the instances, on a
+placed or routed DEF, before or after metal-only changes.
 
 openroad -python -exit checks/spares.py build/flow/final/pembroke_dsc.def build/checks/spares.txt
 """
@@ -71,6 +72,24 @@ def on_clock_leaf(flop):
     return any(pin.isOutputSignal() for pin in net.getITerms())
 
 
+def is_used(inst, low_net):
+    """A spare is taken by a change once a pin other than its tie, clock and scan pins leaves the
+    group's tie net, or its tie's high output drives a net."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if function_of(inst.getMaster().getName()) == "scan flop" and name in ("CLK", "SCD", "SCE", "Q"):
+            continue
+        if iterm.isInputSignal():
+            if not net or net.getName() != low_net:
+                return True
+        elif net and net.getName() != low_net:
+            return True
+    return False
+
+
 def main():
     path, report_path = sys.argv[1:3]
     report = open(report_path, "w")
@@ -103,9 +122,12 @@ def main():
         elif not master.isBlock() and master.getType() != "CORE_WELLTAP" and has_signal_pin(master):
             working.append(inst)
 
-    # complete groups: the specification's cells, every one placed, and flops on a clock leaf
+    # Complete groups: the specification's cells, every one placed and free, and flops on a clock
+    # leaf. A group whose cells a metal-only change has taken is left out of the reach, and a group
+    # that lacks cells fails.
     complete = []
     incomplete = []
+    used = {}
     for number, cells in sorted(groups.items()):
         counts = collections.Counter(function_of(inst.getMaster().getName()) for inst in cells)
         missing = {function: count - counts[function] for function, count in GROUP.items() if counts[function] < count}
@@ -117,11 +139,19 @@ def main():
                 [f"{count} {function} short" for function, count in missing.items()]
                 + [f"{name} unplaced" for name in unplaced] + [f"{name} off the clock leaves" for name in unclocked]))
             continue
+        taken = [inst.getName() for inst in cells if is_used(inst, f"{prefix}_{number}_low")]
+        if taken:
+            used[number] = taken
+            continue
         xs = [x for inst in cells for x in (inst.getBBox().xMin(), inst.getBBox().xMax())]
         ys = [y for inst in cells for y in (inst.getBBox().yMin(), inst.getBBox().yMax())]
         complete.append(((min(xs) + max(xs)) / 2 / dbu, (min(ys) + max(ys)) / 2 / dbu))
 
-    say(f"spares: {len(groups)} groups named {prefix}_NNN_*, {len(complete)} complete")
+    taken_cells = sum(len(names) for names in used.values())
+    say(f"spares: {len(groups)} groups named {prefix}_NNN_*, {len(complete)} complete, {len(used)} with "
+        f"{taken_cells} cells taken by changes, {len(incomplete)} short of cells")
+    for number, names in sorted(used.items()):
+        say(f"  {prefix}_{number} used: {', '.join(sorted(names))}")
     for line in incomplete[:10]:
         say(f"  {line}")
     if not complete or incomplete:
@@ -153,9 +183,11 @@ def main():
     if beyond:
         failed.append("reach")
 
-    # share of the placed instances, taps, clock tree, repair and spares counted
-    share = 100.0 * spares / instances if instances else 0.0
-    say(f"share: {spares} spare cells of {instances} instances without fill and decap, {share:.2f}% "
+    # share of the placed instances, taps, clock tree, repair and spares counted; cells that a
+    # change has taken are spares no more
+    free = spares - taken_cells
+    share = 100.0 * free / instances if instances else 0.0
+    say(f"share: {free} free spare cells of {instances} instances without fill and decap, {share:.2f}% "
           f"against {SHARE_PCT:.0f}%")
     if share < SHARE_PCT:
         failed.append("share")

@@ -1,0 +1,386 @@
+# Change B: a sticky STATUS bit 4, set by the saturation detect of any bank and cleared by a read
+# of STATUS that is carried out
+
+source flow/eco_setup.tcl
+
+# Nets are found by their function: a net's cone is simulated over random patterns from the
+# registers at its ends, and its values are compared with those that the RTL gives. Every end gets
+# one vector, shared by all cones.
+expr {srand(1)}
+set width 256
+set ones [expr {(1 << $width) - 1}]
+set vectors {}
+
+proc ends_with {state preset} {
+    global vectors width
+    set ends $preset
+    foreach name [dict values [dict get $state ends]] {
+        if {[dict exists $ends $name]} {
+            continue
+        }
+        if {![dict exists $vectors $name]} {
+            dict set vectors $name [random_vector $width]
+        }
+        dict set ends $name [dict get $vectors $name]
+    }
+    return $ends
+}
+
+# the matching net of a polarity whose driver reaches farthest, or NULL
+proc pick {matches polarity} {
+    set best NULL
+    dict for {net sense} $matches {
+        if {$sense == $polarity && ($best eq "NULL" || [reach $net] > [reach $best])} {
+            set best $net
+        }
+    }
+    return $best
+}
+
+proc closest {matches polarity x y} {
+    set best NULL
+    dict for {net sense} $matches {
+        lassign [driver_place $net] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$sense == $polarity && ($best eq "NULL" || $distance < [lindex $best 1])} {
+            set best [list $net $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# Saturation detect of a bank: all 16 bits of the selected count are ones. The word select takes
+# the count from one of six sources by the one-hot select_count register, in the bank's order.
+set count_sources {read_word 0 read_word 16 near_count 0 near_other 0 far_count 0 far_other 0}
+
+proc saturation_detect {bank} {
+    global width count_sources
+    set state [cone [pin_net [eco_register "$bank.near_count\[0\]"] D] 40]
+    set preset {}
+    set full 0
+    for {set p 0} {$p < $width} {incr p} {
+        set bits {}
+        set source [expr {int(rand() * 7)}]
+        for {set k 0} {$k < 6} {incr k} {
+            dict set bits "$bank.select_count\[$k\]" [expr {$k == $source}]
+        }
+        foreach word {read_word near_count near_other far_count far_other} size {32 16 16 16 16} {
+            for {set i 0} {$i < $size} {incr i} {
+                dict set bits "$bank.$word\[$i\]" [expr {rand() < 0.9}]
+            }
+        }
+
+        # Half the selected counts are full, the others lack one bit.
+        if {$source < 6} {
+            lassign [lrange $count_sources [expr {2 * $source}] [expr {2 * $source + 1}]] word offset
+            set saturated [expr {rand() < 0.5}]
+            set zero [expr {int(rand() * 16)}]
+            for {set i 0} {$i < 16} {incr i} {
+                dict set bits "$bank.$word\[[expr {$i + $offset}]\]" [expr {$saturated || $i != $zero}]
+            }
+            set full [expr {$full | ($saturated << $p)}]
+        }
+        dict for {name bit} $bits {
+            dict set preset $name [expr {([dict exists $preset $name] ? [dict get $preset $name] : 0) | ($bit << $p)}]
+        }
+    }
+    set values [simulate $state [ends_with $state $preset] $width]
+    return [nets_matching $state $values $full $width]
+}
+
+set detects {}
+foreach name [dict keys $eco_registers] {
+    if {[regexp {^(u_bank_r\d+_c\d+)\.near_count\[0\]$} $name -> bank]} {
+        set matches [saturation_detect $bank]
+        set net [pick $matches 1]
+        set inverted [pick $matches 0]
+        if {$net eq "NULL" || ($inverted ne "NULL" && [reach $inverted] > [reach $net])} {
+            set net $inverted
+        }
+        if {$net eq "NULL"} {
+            error "eco: no saturation detect found in $bank"
+        }
+        set polarity [dict get $matches $net]
+        puts "eco: $bank saturation detect [$net getName] ([expr {$polarity ? "true" : "inverted"}]) at\
+            [lmap value [driver_place $net] {format %.1f [microns $value]}], reach [format %.0f [reach $net]] um"
+        dict set detects $bank [list $net $polarity]
+    }
+}
+if {[dict size $detects] != 8} {
+    error "eco: [dict size $detects] banks found, not 8"
+}
+
+# STATUS in the configuration unit. The orphan bit is sticky like the new one:
+#   orphan' = ~rst & (event | (orphan & ~read_status))
+# so with the reset low, the bit high and no event its next value is ~read_status, and with
+# reg_read high as well, ~(request_index == STATUS).
+set orphan [eco_register u_config.status_orphan]
+set orphan_event u_input.ev_drop_orphan
+set state [cone [pin_net $orphan D] 40]
+set resets [lsearch -all -inline -glob [dict values [dict get $state ends]] u_reset.*]
+if {[llength $resets] != 1} {
+    error "eco: the orphan bit's cone has the resets {$resets}"
+}
+set reset_end [lindex $resets 0]
+set fixed [list $reset_end 0 u_config.status_orphan $ones $orphan_event 0]
+set values [simulate $state [ends_with $state $fixed] $width]
+set not_read [dict get $values [pin_net $orphan D]]
+set matches [nets_matching $state $values $not_read $width [concat [dict keys $fixed]]]
+lassign [inst_centre $orphan] ox oy
+set not_read_net [closest $matches 1 $ox $oy]
+if {$not_read_net eq "NULL"} {
+    error "eco: no net of the STATUS read decode"
+}
+
+dict set fixed u_config.reg_read $ones
+set values [simulate $state [ends_with $state $fixed] $width]
+set matches [nets_matching $state $values [expr {~[dict get $values $not_read_net] & $ones}] $width [dict keys $fixed]]
+set status_index [closest $matches 1 $ox $oy]
+if {$status_index eq "NULL"} {
+    error "eco: no net of the STATUS index decode"
+}
+set status_index_vector [dict get $values $status_index]
+
+set state [cone [pin_net $orphan D] 40]
+set values [simulate $state [ends_with $state {}] $width]
+set matches [nets_matching $state $values [dict get $vectors $reset_end] $width]
+set reset [closest $matches 1 $ox $oy]
+
+# Bit 4 of the register read: local_capture loads it when request_valid is high. With the STATUS
+# index it is 0 in the base, so the new bit can take its place there.
+set capture [eco_register "u_config.local_capture\[4\]"]
+set state [cone [pin_net $capture D] 40]
+set fixed [list u_config.request_valid $ones "u_config.local_capture\[4\]" 0]
+set values [simulate $state [ends_with $state $fixed] $width]
+set read_bit [dict get $values [pin_net $capture D]]
+set matches [nets_matching $state $values $read_bit $width [dict keys $fixed]]
+if {$read_bit & $status_index_vector} {
+    error "eco: bit 4 of the register read is not 0 at the STATUS index"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# the read-bit net nearest its loads: every load that is no buffer of the same value moves
+set read_net NULL
+dict for {net sense} $matches {
+    if {$sense != 1} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $matches [output_net [$iterm getInst]]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        if {$read_net ne "NULL"} {
+            error "eco: the register read bit 4 has loads on two nets"
+        }
+        set read_net $net
+        set read_loads $loads
+    }
+}
+if {$read_net eq "NULL"} {
+    error "eco: no net of register read bit 4"
+}
+
+foreach {label net} [list "reset" $reset "not read_status" $not_read_net "STATUS index" $status_index \
+    "read bit 4" $read_net] {
+    puts "eco: $label [$net getName] at [lmap value [driver_place $net] {format %.1f [microns $value]}]"
+}
+
+# Logic of the change. A node is a net, its polarity (1 where the net carries the value itself) and
+# the place of its driver. Mux cells keep their unused inputs on the group's tie net, which is low.
+proc node_of {net polarity} {
+    return [list $net $polarity [driver_place $net]]
+}
+
+proc gate_net {inst} {
+    return [eco_new_net "[$inst getName]_out"]
+}
+
+# OR of two nodes in one gate, whose output polarity follows the inputs':
+#   both true:      a | b = b ? b : a             mux2
+#   both inverted:  a | b = nand(~a, ~b)          nand2
+#   mixed:          ~(a | b) = a ? 0 : ~b         mux2, inverted
+proc or_node {a b x y purpose} {
+    lassign $a a_net a_polarity
+    lassign $b b_net b_polarity
+    if {!$a_polarity && !$b_polarity} {
+        set gate [eco_claim nand2 $x $y $purpose]
+        set out [gate_net $gate]
+        eco_connect $gate A $a_net
+        eco_connect $gate B $b_net
+        eco_connect $gate Y $out
+        return [node_of $out 1]
+    }
+    set gate [eco_claim mux2 $x $y $purpose]
+    set out [gate_net $gate]
+    if {$a_polarity && $b_polarity} {
+        eco_connect $gate A0 $a_net
+        eco_connect $gate A1 $b_net
+        eco_connect $gate S $b_net
+        eco_connect $gate X $out
+        return [node_of $out 1]
+    }
+    if {!$a_polarity} {
+        lassign [list $b_net $a_net] a_net b_net
+    }
+    eco_connect $gate S $a_net
+    eco_connect $gate A0 $b_net
+    eco_connect $gate X $out
+    return [node_of $out 0]
+}
+
+proc repeat {node x y purpose} {
+    lassign $node net polarity
+    set gate [eco_claim inv $x $y $purpose]
+    set out [gate_net $gate]
+    eco_connect $gate A $net
+    eco_connect $gate Y $out
+    return [node_of $out [expr {!$polarity}]]
+}
+
+# The OR tree follows the floorplan: the two banks of a column meet on a trunk along the centre
+# channel, and the trunk runs from the westmost column to the STATUS register.
+lassign [inst_centre $orphan] status_x status_y
+set columns {}
+dict for {bank detect} $detects {
+    regexp {_c(\d+)$} $bank -> column
+    dict lappend columns $column $detect
+}
+set trunk_y 0
+dict for {bank detect} $detects {
+    set trunk_y [expr {$trunk_y + [lindex [driver_place [lindex $detect 0]] 1] / 8.0}]
+}
+set column_places {}
+foreach column [lsort -integer [dict keys $columns]] {
+    set x [expr {([lindex [driver_place [lindex [dict get $columns $column] 0 0]] 0] \
+        + [lindex [driver_place [lindex [dict get $columns $column] 1 0]] 0]) / 2.0}]
+    dict set column_places $column [list $x $trunk_y]
+}
+
+# Edges of the tree and the repeaters on them. The gates left over from the logic are spread over
+# the edges so that the longest stretch of wire is as short as the budget allows.
+set logic_gates [expr {1 + 3 + 1 + [dict size $detects] - 1}]
+set spare_repeaters [expr {$eco_gate_budget - [llength $eco_claimed] - $logic_gates}]
+set edges {}
+foreach column [dict keys $column_places] {
+    lassign [dict get $column_places $column] cx cy
+    foreach detect [dict get $columns $column] {
+        lassign [driver_place [lindex $detect 0]] dx dy
+        dict set edges "detect [[lindex $detect 0] getName]" [microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+    }
+}
+set previous {}
+foreach column [lsort -integer [dict keys $column_places]] {
+    lassign [dict get $column_places $column] cx cy
+    if {[llength $previous]} {
+        lassign $previous px py
+        dict set edges "trunk $column" [microns [expr {abs($cx - $px) + abs($cy - $py)}]]
+    }
+    set previous [list $cx $cy]
+}
+lassign $previous px py
+dict set edges "trunk status" [microns [expr {abs($status_x - $px) + abs($status_y - $py)}]]
+set repeaters {}
+dict for {edge length} $edges {
+    dict set repeaters $edge 0
+}
+for {set i 0} {$i < $spare_repeaters} {incr i} {
+    set longest {}
+    dict for {edge length} $edges {
+        set stretch [expr {$length / ([dict get $repeaters $edge] + 1)}]
+        if {![llength $longest] || $stretch > [lindex $longest 1]} {
+            set longest [list $edge $stretch]
+        }
+    }
+    dict incr repeaters [lindex $longest 0]
+}
+dict for {edge length} $edges {
+    puts [format "eco: edge %-20s %7.1f um, %d repeaters" $edge $length [dict get $repeaters $edge]]
+}
+
+proc along {node x y count purpose} {
+    lassign [lindex $node 2] sx sy
+    for {set i 1} {$i <= $count} {incr i} {
+        set share [expr {double($i) / ($count + 1)}]
+        set node [repeat $node [expr {$sx + ($x - $sx) * $share}] [expr {$sy + ($y - $sy) * $share}] "$purpose, repeater $i"]
+    }
+    return $node
+}
+
+set eco_watch [list $capture]
+eco_timing before $eco_watch
+
+set trunk {}
+foreach column [lsort -integer [dict keys $column_places]] {
+    lassign [dict get $column_places $column] cx cy
+    set inputs {}
+    foreach detect [dict get $columns $column] {
+        lassign $detect net polarity
+        set count [dict get $repeaters "detect [$net getName]"]
+        lappend inputs [along [node_of $net $polarity] $cx $cy $count "detect [$net getName]"]
+    }
+    set node [or_node {*}$inputs $cx $cy "column $column"]
+    if {[llength $trunk]} {
+        set count [dict get $repeaters "trunk $column"]
+        set node [or_node [along $trunk $cx $cy $count "trunk to column $column"] $node $cx $cy "trunk at column $column"]
+    }
+    set trunk $node
+}
+set saturated [along $trunk $status_x $status_y [dict get $repeaters "trunk status"] "trunk to STATUS"]
+
+# The sticky bit. A read that is carried out loads the event, else the event or the bit:
+#   bit' = ~rst & (saturated | (bit & ~read_status))
+set flop [eco_claim flop $status_x $status_y "STATUS bit 4"]
+set bit [pin_net $flop Q]
+set status_next [eco_new_net eco_b_status_next]
+
+set kept [eco_claim mux2 $status_x $status_y "bit and not read_status"]
+set kept_net [gate_net $kept]
+eco_connect $kept S $not_read_net
+eco_connect $kept A1 $bit
+eco_connect $kept X $kept_net
+
+lassign $saturated saturated_net saturated_polarity
+if {$saturated_polarity} {
+    set hold [eco_claim nor2 $status_x $status_y "not (saturated or kept)"]
+    set hold_net [gate_net $hold]
+    eco_connect $hold A $saturated_net
+    eco_connect $hold B $kept_net
+    eco_connect $hold Y $hold_net
+} else {
+    set hold [eco_claim mux2 $status_x $status_y "not (saturated or kept)"]
+    set hold_net [gate_net $hold]
+    eco_connect $hold S $kept_net
+    eco_connect $hold A0 $saturated_net
+    eco_connect $hold X $hold_net
+}
+
+set next [eco_claim nor2 $status_x $status_y "reset or not set"]
+eco_connect $next A $reset
+eco_connect $next B $hold_net
+eco_connect $next Y $status_next
+eco_connect $flop D $status_next
+
+# register read bit 4: the new bit at the STATUS index
+set read [eco_claim mux2 {*}[driver_place $read_net] "read bit 4 at the STATUS index"]
+set read_bit_net [gate_net $read]
+eco_connect $read A0 $read_net
+eco_connect $read A1 $bit
+eco_connect $read S $status_index
+eco_connect $read X $read_bit_net
+foreach iterm $read_loads {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $read_bit_net
+}
+lappend eco_watch $flop
+
+eco_route
