@@ -6,6 +6,10 @@ source flow/eco_setup.tcl
 # The next value of the spare MODE copy is the copy that the current beat works with: the west copy
 # of MODE on an opening sof, the held copy otherwise. In reset it may differ, but no update is made
 # then.
+set updates [lmap lane {0 1} {eco_register "u_input.upd_valid\[$lane\]"}]
+set eco_watch $updates
+eco_timing before $eco_watch
+
 set spare_copy [eco_register u_input.spare_enable]
 set skip [strong_tap [pin_net $spare_copy D]]
 
@@ -14,10 +18,6 @@ set skip [strong_tap [pin_net $spare_copy D]]
 #   update' = update & ~(skip & step')
 # which is the update of the patched input stage. The gates stand beside the update register, and
 # the full-scale and skip nets are brought to them.
-set updates [lmap lane {0 1} {eco_register "u_input.upd_valid\[$lane\]"}]
-set eco_watch $updates
-eco_timing before $eco_watch
-
 foreach lane {0 1} {
     set update [lindex $updates $lane]
     set step [eco_register "u_input.full_scale_step\[$lane\]"]

@@ -308,10 +308,12 @@ dict for {edge length} $edges {
     puts [format "eco: edge %-20s %7.1f um, %d repeaters" $edge $length [dict get $repeaters $edge]]
 }
 
-proc along {node x y count purpose} {
+# Repeaters spread evenly along an edge. On a detect the first one stands beside the source, since
+# the detect lies in the bank's read-modify-write loop and must not carry the long wire.
+proc along {node x y count purpose {at_source 0}} {
     lassign [lindex $node 2] sx sy
     for {set i 1} {$i <= $count} {incr i} {
-        set share [expr {double($i) / ($count + 1)}]
+        set share [expr {$at_source ? double($i - 1) / $count : double($i) / ($count + 1)}]
         set node [repeat $node [expr {$sx + ($x - $sx) * $share}] [expr {$sy + ($y - $sy) * $share}] "$purpose, repeater $i"]
     }
     return $node
@@ -327,7 +329,7 @@ foreach column [lsort -integer [dict keys $column_places]] {
     foreach detect [dict get $columns $column] {
         lassign $detect net polarity
         set count [dict get $repeaters "detect [$net getName]"]
-        lappend inputs [along [node_of $net $polarity] $cx $cy $count "detect [$net getName]"]
+        lappend inputs [along [node_of $net $polarity] $cx $cy $count "detect [$net getName]" 1]
     }
     set node [or_node {*}$inputs $cx $cy "column $column"]
     if {[llength $trunk]} {
