@@ -4,6 +4,9 @@
 
 ECO_LAYOUT_INPUTS := flow/eco_setup.tcl flow/eco_finish.tcl flow/eco_splice.py $(ROUTE_INPUTS)
 
+# laypnr's detailed_route mends antennas with cells unless told to use metal bridges alone.
+export ECO_ROUTE_ARGS := -bridge_antennas
+
 # $(call eco_layout,CHANGE,BASE_FOLDER,FOLDER)
 define eco_layout
 @rm -rf $(3) && mkdir -p $(3)/logs
