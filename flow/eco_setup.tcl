@@ -661,9 +661,13 @@ proc eco_route {} {
     dict for {layer adjustment} $::global_route_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    # A metal-only change may add no cell, so a router that mends antennas with cells is told, by
+    # words in ECO_ROUTE_ARGS, to mend them in metal.
+    set route_args [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
     for {set round 1} {1} {incr round} {
         global_route -allow_congestion
-        detailed_route -output_drc $eco_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+        detailed_route -output_drc $eco_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+            {*}$route_args
         set violations [detailed_route_num_drvs]
         puts "eco: round $round, [llength $eco_touched] nets routed, $violations routing violations"
         if {$violations == 0 || $round == $::eco_route_rounds} {
