@@ -294,13 +294,35 @@ set repeaters {}
 dict for {edge length} $edges {
     dict set repeaters $edge 0
 }
+
+# Repeaters closer together than the groups stand would share a group, so an edge gets no more
+# than its length over the groups' pitch (the median distance to the nearest group).
+set spacings {}
+dict for {group centre} $group_centres {
+    lassign $centre gx gy
+    set nearest {}
+    dict for {other place} $group_centres {
+        lassign $place ox oy
+        set span [expr {abs($gx - $ox) + abs($gy - $oy)}]
+        if {$other ne $group && (![llength $nearest] || $span < $nearest)} {
+            set nearest $span
+        }
+    }
+    lappend spacings $nearest
+}
+set group_pitch [microns [lindex [lsort -integer $spacings] [expr {[llength $spacings] / 2}]]]
+puts [format "eco: spare groups %.1f um apart" $group_pitch]
 for {set i 0} {$i < $spare_repeaters} {incr i} {
     set longest {}
     dict for {edge length} $edges {
-        set stretch [expr {$length / ([dict get $repeaters $edge] + 1)}]
-        if {![llength $longest] || $stretch > [lindex $longest 1]} {
+        set count [dict get $repeaters $edge]
+        set stretch [expr {$length / ($count + 1)}]
+        if {$count + 1 <= $length / $group_pitch && (![llength $longest] || $stretch > [lindex $longest 1])} {
             set longest [list $edge $stretch]
         }
+    }
+    if {![llength $longest]} {
+        break
     }
     dict incr repeaters [lindex $longest 0]
 }

@@ -359,7 +359,7 @@ proc keeps_reach {group} {
 }
 
 # the nearest free spare of a kind to a point in database units that keeps the reach
-proc eco_claim {kind x y purpose} {
+proc nearest_spare {kind x y} {
     set candidates {}
     foreach inst [$::block getInsts] {
         if {[spare_kind $inst] ne $kind || ![is_free_spare $inst]} {
@@ -379,7 +379,17 @@ proc eco_claim {kind x y purpose} {
     if {![llength $chosen]} {
         error "eco: no free spare $kind left that keeps every cell within reach of a complete group"
     }
-    lassign $chosen distance inst
+    return $chosen
+}
+
+proc spare_group_of {inst} {
+    regexp "^${::spare_prefix}_(\\d+)_" [$inst getName] -> group
+    return $group
+}
+
+proc eco_claim {kind x y purpose} {
+    lassign [nearest_spare $kind $x $y] distance inst
+    set group [spare_group_of $inst]
     dict unset ::complete_groups $group
     lappend ::eco_claimed $inst
     dict set ::eco_purpose $inst $purpose
@@ -492,10 +502,25 @@ proc eco_bring {net x y purpose} {
     set count [expr {int(ceil(($distance - $source_reach) / $inverter_reach)) + 1}]
     incr count [expr {$count % 2}]
     set first [expr {$source_reach / $distance}]
+    set targets {}
     for {set i 0} {$i < $count} {incr i} {
         set share [expr {$first + (1.0 - $first) * $i / ($count - 1)}]
-        set inverter [eco_claim inv [expr {$dx + ($x - $dx) * $share}] [expr {$dy + ($y - $dy) * $share}] \
-            "$purpose, repeater [expr {$i + 1}] of $count"]
+        lappend targets [list [expr {$dx + ($x - $dx) * $share}] [expr {$dy + ($y - $dy) * $share}]]
+    }
+
+    # Two neighbours that would stand in one group do no work, so both are left out.
+    set kept {}
+    foreach target $targets {
+        set group [spare_group_of [lindex [nearest_spare inv {*}$target] 1]]
+        if {[llength $kept] && [lindex $kept end 0] eq $group} {
+            set kept [lrange $kept 0 end-1]
+        } else {
+            lappend kept [list $group $target]
+        }
+    }
+    set count [llength $kept]
+    for {set i 0} {$i < $count} {incr i} {
+        set inverter [eco_claim inv {*}[lindex $kept $i 1] "$purpose, repeater [expr {$i + 1}] of $count"]
         set out [eco_new_net "[$inverter getName]_y"]
         eco_connect $inverter A $net
         eco_connect $inverter Y $out
