@@ -3,8 +3,8 @@ Run 9: Change B on the routed base
 
 Change B adds the sticky ``STATUS`` bit 4, set by the saturation detect of any of the eight banks
 and cleared by a read of ``STATUS`` that is carried out. ``make eco-b`` ran ``flow/eco_b.tcl`` on the
-run-3 base (scripts of commit 02c3ecc), and the sign-off groups frozen, routing, antenna, slack and
-electrical ran on the result with ``signoff/pembroke_dsc_eco_b.toml`` at commit 1d3af89. The layout
+run-3 base at commit 67bdc0e, and the sign-off groups frozen, routing, antenna, slack and electrical
+ran on the result with ``signoff/pembroke_dsc_eco_b.toml`` at the same commit. The layout
 is equal to the Change B RTL (``make eco-eq-b``), and its GDS is clean against the base's up to li1,
 but the new bit misses setup by 6.6 ns and 22 of its nets break the slew limit.
 
@@ -33,7 +33,7 @@ trunk along the channel takes the columns from west to east to the bit beside th
 register. Each OR is one gate whatever the polarities of its inputs (a mux2, a NAND2, or a mux2
 with an inverted output), and inverters repeat the edges. 12 gates make the logic (7 ORs, the
 spare scan flop of the bit, three gates of its next value and the read mux), and the other 18 of
-the 30 are repeaters spread so that the longest stretch of wire is as short as the budget allows.
+the 30 are inverters as repeaters spread so that the longest stretch of wire is as short as the budget allows.
 Each detect's first repeater stands beside its bank, so that the loop's net carries no long wire.
 
 Before and after
@@ -95,6 +95,8 @@ What failed or went unchecked
 
 Setup at the new bit (-6.56 ns at sign-off) and the slew limit on 22 nets at the slow corner (10 at
 the typical one), most of them repeater hops between
-spare groups that lie about 130 um apart. The read mux stands 206 um from the read bit's driver,
+spare groups that lie about 120 um apart. The read mux stands 206 um from the read bit's driver,
 since the nearer groups would leave cells more than 150 um from a complete group, and its wire puts
-the base's net ``net7593`` at 0.57 ns. The whole sign-off was not run on this layout.
+the base's net ``net7593`` at 0.57 ns. The whole sign-off was not run on this layout. ``make checks`` passed on it: the scan shift, the
+four-state reset run, 256 complete spare groups with every cell within 143.9 um of one, and the
+clock skew at the registers.
