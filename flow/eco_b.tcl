@@ -38,15 +38,15 @@ proc pick {matches polarity} {
 }
 
 proc closest {matches polarity x y} {
-    set best NULL
+    set best {}
     dict for {net sense} $matches {
         lassign [driver_place $net] nx ny
         set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$sense == $polarity && ($best eq "NULL" || $distance < [lindex $best 1])} {
+        if {$sense == $polarity && (![llength $best] || $distance < [lindex $best 1])} {
             set best [list $net $distance]
         }
     }
-    return [lindex $best 0]
+    return [expr {[llength $best] ? [lindex $best 0] : "NULL"}]
 }
 
 # Saturation detect of a bank: all 16 bits of the selected count are ones. The word select takes
@@ -125,7 +125,7 @@ set reset_end [lindex $resets 0]
 set fixed [list $reset_end 0 u_config.status_orphan $ones $orphan_event 0]
 set values [simulate $state [ends_with $state $fixed] $width]
 set not_read [dict get $values [pin_net $orphan D]]
-set matches [nets_matching $state $values $not_read $width [concat [dict keys $fixed]]]
+set matches [nets_matching $state $values $not_read $width [dict keys $fixed]]
 lassign [inst_centre $orphan] ox oy
 set not_read_net [closest $matches 1 $ox $oy]
 if {$not_read_net eq "NULL"} {
@@ -145,6 +145,9 @@ set state [cone [pin_net $orphan D] 40]
 set values [simulate $state [ends_with $state {}] $width]
 set matches [nets_matching $state $values [dict get $vectors $reset_end] $width]
 set reset [closest $matches 1 $ox $oy]
+if {$reset eq "NULL"} {
+    error "eco: no reset net beside the STATUS register"
+}
 
 # Bit 4 of the register read: local_capture loads it when request_valid is high. With the STATUS
 # index it is 0 in the base, so the new bit can take its place there.

@@ -228,7 +228,6 @@ proc random_vector {width} {
 set eco_claimed {}
 set eco_touched {}
 set eco_watch {}
-set eco_used_groups {}
 
 proc spare_kind {inst} {
     foreach {kind master count} $::spare_group {
