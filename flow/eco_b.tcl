@@ -1,5 +1,5 @@
-# Change B: a sticky STATUS bit 4, set by the saturation detect of any bank and cleared by a read
-# of STATUS that is carried out
+# Change B: a sticky STATUS bit 4, set by the saturation event register of any bank and cleared by
+# a read of STATUS that is carried out
 
 source flow/eco_setup.tcl
 
@@ -49,13 +49,14 @@ proc closest {matches polarity x y} {
     return [expr {[llength $best] ? [lindex $best 0] : "NULL"}]
 }
 
-# Saturation detect of a bank: all 16 bits of the selected count are ones. The word select takes
-# the count from one of six sources by the one-hot select_count register, in the bank's order.
+# Saturation event of a bank: its register loads the detect (all 16 bits of the selected count are
+# ones) unless the reset is high. The word select takes the count from one of six sources by the
+# one-hot select_count register, in the bank's order. The patterns give each bank a one-hot select,
+# and half the selected counts are full while the others lack one bit.
 set count_sources {read_word 0 read_word 16 near_count 0 near_other 0 far_count 0 far_other 0}
 
-proc saturation_detect {bank} {
+proc count_patterns {bank} {
     global width count_sources
-    set state [cone [pin_net [eco_register "$bank.near_count\[0\]"] D] 40]
     set preset {}
     set full 0
     for {set p 0} {$p < $width} {incr p} {
@@ -69,8 +70,6 @@ proc saturation_detect {bank} {
                 dict set bits "$bank.$word\[$i\]" [expr {rand() < 0.9}]
             }
         }
-
-        # Half the selected counts are full, the others lack one bit.
         if {$source < 6} {
             lassign [lrange $count_sources [expr {2 * $source}] [expr {2 * $source + 1}]] word offset
             set saturated [expr {rand() < 0.5}]
@@ -84,30 +83,62 @@ proc saturation_detect {bank} {
             dict set preset $name [expr {([dict exists $preset $name] ? [dict get $preset $name] : 0) | ($bit << $p)}]
         }
     }
-    set values [simulate $state [ends_with $state $preset] $width]
-    return [nets_matching $state $values $full $width]
+    return [list $preset $full]
 }
 
-set detects {}
+# The bank's register whose next value is the detect while the reset is low, and 0 while it is high
+proc event_register {bank} {
+    global width ones eco_registers
+    lassign [count_patterns $bank] preset full
+
+    # The detect itself must be among the count logic's nets, or the patterns are wrong.
+    set state [cone [pin_net [eco_register "$bank.near_count\[0\]"] D] 40]
+    set values [simulate $state [ends_with $state $preset] $width]
+    if {![dict size [nets_matching $state $values $full $width]]} {
+        error "eco: no saturation detect in the count logic of $bank"
+    }
+
+    set found {}
+    dict for {name inst} $eco_registers {
+        if {![string match "$bank.*" $name] || [$inst findITerm D] eq "NULL"} {
+            continue
+        }
+        set state [cone [pin_net $inst D] 40]
+        set resets [lsearch -all -inline -glob [dict values [dict get $state ends]] u_reset.*]
+        if {![llength $resets]} {
+            continue
+        }
+        set low $preset
+        set high $preset
+        foreach reset $resets {
+            dict set low $reset 0
+            dict set high $reset $ones
+        }
+        set next [pin_net $inst D]
+        if {[dict get [simulate $state [ends_with $state $low] $width] $next] == $full
+            && [dict get [simulate $state [ends_with $state $high] $width] $next] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: $bank has [llength $found] saturation event registers, not 1: the base must keep the\
+            register that Change B reads"
+    }
+    return [lindex $found 0]
+}
+
+set events {}
 foreach name [dict keys $eco_registers] {
     if {[regexp {^(u_bank_r\d+_c\d+)\.near_count\[0\]$} $name -> bank]} {
-        set matches [saturation_detect $bank]
-        set net [pick $matches 1]
-        set inverted [pick $matches 0]
-        if {$net eq "NULL" || ($inverted ne "NULL" && [reach $inverted] > [reach $net])} {
-            set net $inverted
-        }
-        if {$net eq "NULL"} {
-            error "eco: no saturation detect found in $bank"
-        }
-        set polarity [dict get $matches $net]
-        puts "eco: $bank saturation detect [$net getName] ([expr {$polarity ? "true" : "inverted"}]) at\
-            [lmap value [driver_place $net] {format %.1f [microns $value]}], reach [format %.0f [reach $net]] um"
-        dict set detects $bank [list $net $polarity]
+        set register [event_register $bank]
+        set net [pin_net $register Q]
+        puts "eco: $bank saturation event [cone_end_name $net] at\
+            [lmap value [driver_place $net] {format %.1f [microns $value]}]"
+        dict set events $bank [list $net 1]
     }
 }
-if {[dict size $detects] != 8} {
-    error "eco: [dict size $detects] banks found, not 8"
+if {[dict size $events] != 8} {
+    error "eco: [dict size $events] banks found, not 8"
 }
 
 # STATUS in the configuration unit. The orphan bit is sticky like the new one:
@@ -210,29 +241,24 @@ proc gate_net {inst} {
 }
 
 # OR of two nodes in one gate, whose output polarity follows the inputs':
-#   both true:      a | b = b ? b : a             mux2
-#   both inverted:  a | b = nand(~a, ~b)          nand2
+#   both inverted:  a | b = nand(~a, ~b)          nand2, true
+#   both true:      ~(a | b) = nor(a, b)          nor2, inverted
 #   mixed:          ~(a | b) = a ? 0 : ~b         mux2, inverted
 proc or_node {a b x y purpose} {
+    incr ::logic_left -1
     lassign $a a_net a_polarity
     lassign $b b_net b_polarity
-    if {!$a_polarity && !$b_polarity} {
-        set gate [eco_claim nand2 $x $y $purpose]
+    if {$a_polarity == $b_polarity} {
+        set kind [expr {$a_polarity ? "nor2" : "nand2"}]
+        set gate [eco_claim $kind $x $y $purpose]
         set out [gate_net $gate]
         eco_connect $gate A $a_net
         eco_connect $gate B $b_net
         eco_connect $gate Y $out
-        return [node_of $out 1]
+        return [node_of $out [expr {!$a_polarity}]]
     }
     set gate [eco_claim mux2 $x $y $purpose]
     set out [gate_net $gate]
-    if {$a_polarity && $b_polarity} {
-        eco_connect $gate A0 $a_net
-        eco_connect $gate A1 $b_net
-        eco_connect $gate S $b_net
-        eco_connect $gate X $out
-        return [node_of $out 1]
-    }
     if {!$a_polarity} {
         lassign [list $b_net $a_net] a_net b_net
     }
@@ -251,47 +277,54 @@ proc repeat {node x y purpose} {
     return [node_of $out [expr {!$polarity}]]
 }
 
-# The OR tree follows the floorplan: the two banks of a column meet on a trunk along the centre
-# channel, and the trunk runs from the westmost column to the STATUS register.
+# The OR tree runs as a trunk along the centre channel, at the height of the STATUS register, from
+# the westmost event to the register. Events whose registers stand within a tap's width along x
+# join the trunk together at one tap, each over a stub of its own.
+set tap_width 250.0
 lassign [inst_centre $orphan] status_x status_y
-set columns {}
-dict for {bank detect} $detects {
-    regexp {_c(\d+)$} $bank -> column
-    dict lappend columns $column $detect
+set sources [lsort -real -index 0 [lmap event [dict values $events] {
+    list [lindex [driver_place [lindex $event 0]] 0] $event
+}]]
+set taps {}
+set members {}
+set first_x {}
+foreach source $sources {
+    lassign $source x event
+    if {[llength $first_x] && [microns [expr {$x - $first_x}]] > $tap_width} {
+        lappend taps $members
+        set members {}
+        set first_x {}
+    }
+    if {![llength $first_x]} {
+        set first_x $x
+    }
+    lappend members $event
 }
-set trunk_y 0
-dict for {bank detect} $detects {
-    set trunk_y [expr {$trunk_y + [lindex [driver_place [lindex $detect 0]] 1] / 8.0}]
-}
-set column_places {}
-foreach column [lsort -integer [dict keys $columns]] {
-    set x [expr {([lindex [driver_place [lindex [dict get $columns $column] 0 0]] 0] \
-        + [lindex [driver_place [lindex [dict get $columns $column] 1 0]] 0]) / 2.0}]
-    dict set column_places $column [list $x $trunk_y]
+lappend taps $members
+set tap_places {}
+foreach members $taps {
+    set xs [lmap event $members {lindex [driver_place [lindex $event 0]] 0}]
+    lappend tap_places [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $status_y]
 }
 
 # Edges of the tree and the repeaters on them. The gates left over from the logic are spread over
 # the edges so that the longest stretch of wire is as short as the budget allows.
-set logic_gates [expr {1 + 3 + 1 + [dict size $detects] - 1}]
+set logic_gates [expr {1 + 3 + 1 + [dict size $events] - 1}]
 set spare_repeaters [expr {$eco_gate_budget - [llength $eco_claimed] - $logic_gates}]
 set edges {}
-foreach column [dict keys $column_places] {
-    lassign [dict get $column_places $column] cx cy
-    foreach detect [dict get $columns $column] {
-        lassign [driver_place [lindex $detect 0]] dx dy
-        dict set edges "detect [[lindex $detect 0] getName]" [microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+foreach members $taps place $tap_places {
+    lassign $place tx ty
+    foreach event $members {
+        lassign [driver_place [lindex $event 0]] dx dy
+        dict set edges "event [[lindex $event 0] getName]" [microns [expr {abs($dx - $tx) + abs($dy - $ty)}]]
     }
 }
-set previous {}
-foreach column [lsort -integer [dict keys $column_places]] {
-    lassign [dict get $column_places $column] cx cy
-    if {[llength $previous]} {
-        lassign $previous px py
-        dict set edges "trunk $column" [microns [expr {abs($cx - $px) + abs($cy - $py)}]]
-    }
-    set previous [list $cx $cy]
+for {set k 1} {$k < [llength $tap_places]} {incr k} {
+    lassign [lindex $tap_places [expr {$k - 1}]] px py
+    lassign [lindex $tap_places $k] tx ty
+    dict set edges "trunk $k" [microns [expr {abs($tx - $px) + abs($ty - $py)}]]
 }
-lassign $previous px py
+lassign [lindex $tap_places end] px py
 dict set edges "trunk status" [microns [expr {abs($status_x - $px) + abs($status_y - $py)}]]
 set repeaters {}
 dict for {edge length} $edges {
@@ -333,12 +366,19 @@ dict for {edge length} $edges {
     puts [format "eco: edge %-20s %7.1f um, %d repeaters" $edge $length [dict get $repeaters $edge]]
 }
 
-# Repeaters spread evenly along an edge. On a detect the first one stands beside the source, since
-# the detect lies in the bank's read-modify-write loop and must not carry the long wire.
-proc along {node x y count purpose {at_source 0}} {
+# Inverters spread evenly along an edge. Where the far end wants a polarity, one inverter fewer, or
+# one more while the budget allows, gives it.
+proc along {node x y count purpose {want -1}} {
     lassign [lindex $node 2] sx sy
+    if {$want >= 0 && ([lindex $node 1] ^ ($count % 2)) != $want} {
+        if {$count > 0} {
+            incr count -1
+        } elseif {[llength $::eco_claimed] + $::logic_left + 1 <= $::eco_gate_budget} {
+            incr count
+        }
+    }
     for {set i 1} {$i <= $count} {incr i} {
-        set share [expr {$at_source ? double($i - 1) / $count : double($i) / ($count + 1)}]
+        set share [expr {double($i) / ($count + 1)}]
         set node [repeat $node [expr {$sx + ($x - $sx) * $share}] [expr {$sy + ($y - $sy) * $share}] "$purpose, repeater $i"]
     }
     return $node
@@ -347,27 +387,45 @@ proc along {node x y count purpose {at_source 0}} {
 set eco_watch [list $capture]
 eco_timing before $eco_watch
 
+# At each tap the trunk and the stubs are ORed one after the other, the gates alternating between
+# NAND2 on inverted inputs and NOR2 on true ones, and every input is brought in the polarity that the
+# next gate wants. The first input's polarity makes the tap's last gate a NAND2, whose output drives
+# the next stretch of trunk.
+set logic_left $logic_gates
 set trunk {}
-foreach column [lsort -integer [dict keys $column_places]] {
-    lassign [dict get $column_places $column] cx cy
+set k 0
+foreach members $taps place $tap_places {
+    lassign $place tx ty
     set inputs {}
-    foreach detect [dict get $columns $column] {
-        lassign $detect net polarity
-        set count [dict get $repeaters "detect [$net getName]"]
-        lappend inputs [along [node_of $net $polarity] $cx $cy $count "detect [$net getName]" 1]
-    }
-    set node [or_node {*}$inputs $cx $cy "column $column"]
     if {[llength $trunk]} {
-        set count [dict get $repeaters "trunk $column"]
-        set node [or_node [along $trunk $cx $cy $count "trunk to column $column"] $node $cx $cy "trunk at column $column"]
+        lappend inputs [list $trunk "trunk $k" "trunk to tap $k"]
+    }
+    foreach event $members {
+        lassign $event net polarity
+        lappend inputs [list [node_of $net $polarity] "event [$net getName]" "event [$net getName]"]
+    }
+    set merges [expr {[llength $inputs] - 1}]
+    set want [expr {$merges > 0 ? ($merges - 1) % 2 : -1}]
+    set node {}
+    foreach input $inputs {
+        lassign $input source edge purpose
+        set arrived [along $source $tx $ty [dict get $repeaters $edge] $purpose $want]
+        if {[llength $node]} {
+            set node [or_node $node $arrived $tx $ty "tap $k"]
+        } else {
+            set node $arrived
+        }
+        set want [lindex $node 1]
     }
     set trunk $node
+    incr k
 }
 set saturated [along $trunk $status_x $status_y [dict get $repeaters "trunk status"] "trunk to STATUS"]
 
 # The sticky bit. A read that is carried out loads the event, else the event or the bit:
 #   bit' = ~rst & (saturated | (bit & ~read_status))
 set flop [eco_claim flop $status_x $status_y "STATUS bit 4"]
+lassign [inst_centre $flop] status_x status_y
 set bit [pin_net $flop Q]
 set status_next [eco_new_net eco_b_status_next]
 

@@ -440,11 +440,12 @@ proc pins_centre {nets} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Reach of a driver: the distance along x plus y over which its wire, routed about a quarter longer,
-# stays within the slew limit at the slow corner. Slew is about 1.15 times the drive resistance
-# times the load, so the limit of 0.5 ns allows a load of 430 fF.kohm over the resistance; 5 fF is
-# kept for the pins, and routed wire has about 0.24 fF/um once extracted.
-set eco_slew_budget 430.0
+# Reach of a driver: the distance along x plus y over which the wire that it gains, routed about a
+# quarter longer, keeps its slew within the limit at the slow corner. Slew is about 1.15 times the
+# drive resistance times the load, so the limit of 0.5 ns allows about 430 fF.kohm in all, of which
+# 400 are spent; a net that is driven already has used part of it. 5 fF is kept for the pins, and
+# routed wire has about 0.24 fF/um once extracted.
+set eco_slew_budget 400.0
 set eco_pin_load 5.0
 set eco_wire_load 0.30
 
@@ -453,12 +454,27 @@ proc drive_resistance {iterm} {
     return [get_property [lindex [get_lib_pins $key] 0] drive_resistance]
 }
 
+# the driver's slew as timed, 0 where the net is new
+proc present_slew {iterm} {
+    set slew 0.0
+    if {[catch {set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]} {
+        return $slew
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+        if {![catch {set value [get_property $pin $property]}] && [string is double -strict $value] && $value < 1e3} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    return $slew
+}
+
 proc reach {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
         return 0.0
     }
-    set load [expr {$::eco_slew_budget / [drive_resistance $driver] - $::eco_pin_load}]
+    set budget [expr {$::eco_slew_budget - 1000.0 * [present_slew $driver] / 1.15}]
+    set load [expr {$budget / [drive_resistance $driver] - $::eco_pin_load}]
     return [expr {max(0.0, $load / $::eco_wire_load)}]
 }
 
@@ -688,11 +704,15 @@ proc eco_route {} {
     # A metal-only change may add no cell, so a router that mends antennas with cells is told, by
     # words in ECO_ROUTE_ARGS, to mend them in metal.
     set route_args [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+    set instances [llength [$block getInsts]]
     for {set round 1} {1} {incr round} {
         global_route -allow_congestion
         detailed_route -output_drc $eco_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
             {*}$route_args
         set violations [detailed_route_num_drvs]
+        if {[llength [$block getInsts]] != $instances} {
+            error "eco: the router added [expr {[llength [$block getInsts]] - $instances}] cells to a metal-only change"
+        }
         puts "eco: round $round, [llength $eco_touched] nets routed, $violations routing violations"
         if {$violations == 0 || $round == $::eco_route_rounds} {
             break
