@@ -23,7 +23,6 @@ foreach lane {0 1} {
     set step [eco_register "u_input.full_scale_step\[$lane\]"]
     set enable [pin_net $update D]
     set place [midpoint [driver_place $enable] [inst_centre $update]]
-    set place [inst_centre [lindex [nearest_spare nand2 {*}$place] 1]]
     set full_scale [eco_bring [strong_tap [pin_net $step D]] {*}$place "lane $lane full scale"]
     if {$lane == 0} {
         set skip [eco_bring $skip {*}$place "skip"]

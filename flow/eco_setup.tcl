@@ -442,10 +442,9 @@ proc pins_centre {nets} {
 
 # Reach of a driver: the distance along x plus y over which the wire that it gains, routed about a
 # quarter longer, keeps its slew within the limit at the slow corner. Slew is about 1.15 times the
-# drive resistance times the load, so the limit of 0.5 ns allows about 430 fF.kohm in all, of which
-# 400 are spent; a net that is driven already has used part of it. 5 fF is kept for the pins, and
-# routed wire has about 0.24 fF/um once extracted.
-set eco_slew_budget 400.0
+# drive resistance times the load, so the limit of 0.5 ns allows about 430 fF.kohm, less what the
+# net's present load uses. 5 fF is kept for the pins, and routed wire has about 0.24 fF/um.
+set eco_slew_budget 430.0
 set eco_pin_load 5.0
 set eco_wire_load 0.30
 
@@ -523,25 +522,33 @@ proc eco_bring {net x y purpose} {
         lappend targets [list [expr {$dx + ($x - $dx) * $share}] [expr {$dy + ($y - $dy) * $share}]]
     }
 
-    # Two neighbours that would stand in one group do no work, so both are left out.
-    set kept {}
+    # Neighbours that would stand in one group do no work: a target whose nearest free inverter lies
+    # in the group of the one before is passed over, and where the count comes out odd the last
+    # group gives a second inverter.
+    set claimed {}
+    set last {}
     foreach target $targets {
         set group [spare_group_of [lindex [nearest_spare inv {*}$target] 1]]
-        if {[llength $kept] && [lindex $kept end 0] eq $group} {
-            set kept [lrange $kept 0 end-1]
-        } else {
-            lappend kept [list $group $target]
+        if {$group eq $last} {
+            continue
         }
+        lappend claimed [inverter_stage net $target $purpose [expr {[llength $claimed] + 1}]]
+        set last $group
     }
-    set count [llength $kept]
-    for {set i 0} {$i < $count} {incr i} {
-        set inverter [eco_claim inv {*}[lindex $kept $i 1] "$purpose, repeater [expr {$i + 1}] of $count"]
-        set out [eco_new_net "[$inverter getName]_y"]
-        eco_connect $inverter A $net
-        eco_connect $inverter Y $out
-        set net $out
+    if {[llength $claimed] % 2} {
+        lappend claimed [inverter_stage net [lindex $targets end] $purpose [expr {[llength $claimed] + 1}]]
     }
     return $net
+}
+
+proc inverter_stage {net_name target purpose number} {
+    upvar $net_name net
+    set inverter [eco_claim inv {*}$target "$purpose, repeater $number"]
+    set out [eco_new_net "[$inverter getName]_y"]
+    eco_connect $inverter A $net
+    eco_connect $inverter Y $out
+    set net $out
+    return $inverter
 }
 
 proc inverter_resistance {} {
