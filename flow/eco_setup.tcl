@@ -523,13 +523,14 @@ proc eco_bring {net x y purpose} {
     }
 
     # Neighbours that would stand in one group do no work: a target whose nearest free inverter lies
-    # in the group of the one before is passed over, and where the count comes out odd the last
-    # group gives a second inverter.
+    # in the group of the one before, or beyond an inverter's reach, is passed over, and where the
+    # count comes out odd the last group gives a second inverter.
     set claimed {}
     set last {}
     foreach target $targets {
-        set group [spare_group_of [lindex [nearest_spare inv {*}$target] 1]]
-        if {$group eq $last} {
+        lassign [nearest_spare inv {*}$target] distance inverter
+        set group [spare_group_of $inverter]
+        if {$group eq $last || [microns $distance] > $inverter_reach} {
             continue
         }
         lappend claimed [inverter_stage net $target $purpose [expr {[llength $claimed] + 1}]]
