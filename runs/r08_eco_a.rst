@@ -88,6 +88,17 @@ against 0.5 ns. A spare ``inv_1`` drives about 115 um of routed wire within the 
 neighbouring groups lie about 120 um apart along x plus y, so a spare can carry a signal from one
 group to the next only just, if at all.
 
+On main at b3ae687
+------------------
+
+The scripts of commit f8c437a ran again on the base that main builds at commit b3ae687, with the
+designed clock tree and the memories' corner factors. Change A took 8 gates, all in group 146,
+rerouted 14 nets, and passed frozen, routing, slack (setup +0.655 ns, hold +0.115 ns) and
+electrical; the antenna check failed on one net of the base itself (``net4253`` on met3 at a ratio
+of exactly 400, which main's commit e294921 mends). The equivalence job ended inconclusive
+(``no relation between the registers was found``), and the same job on that base's own netlist had
+not ended after seven minutes, so the cause is not yet known.
+
 What failed or went unchecked
 -----------------------------
 

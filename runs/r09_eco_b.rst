@@ -92,6 +92,14 @@ clean, and mcon, met1, via, met2, via2, met3, via3 and met4 differ (XOR PASS). T
 four-state reset run and the spare check passed (259 groups complete, every cell within 142.3 um of
 one).
 
+On main at b3ae687
+------------------
+
+On the base that main builds at commit b3ae687, Change B took 28 gates, rerouted 57 nets, met
+setup with +2.066 ns at the new bit and passed frozen, routing and slack; electrical failed on 44
+pins (22 nets, worst 1.05 ns) and antenna on the base's own ``net4253``, as in run 8. The
+equivalence job ended inconclusive there too, as it did for Change A.
+
 What failed or went unchecked
 -----------------------------
 

@@ -48,6 +48,13 @@ Sign-off and mask check
 clean, and mcon, met1, via, met2, via2, met3, via3 and met4 differ (XOR PASS). The scan shift, the
 four-state reset run and the spare check passed on the layout.
 
+On main at b3ae687
+------------------
+
+On the base that main builds at commit b3ae687, the respin (8 and 28 gates, 71 nets rerouted) met
+setup with +2.058 ns at the new bit and passed frozen, routing and slack, with the slew faults of
+Change B and the base's antenna fault of run 8.
+
 What failed or went unchecked
 -----------------------------
 
