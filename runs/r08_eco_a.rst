@@ -96,8 +96,8 @@ designed clock tree and the memories' corner factors. Change A took 8 gates, all
 rerouted 14 nets, and passed frozen, routing, slack (setup +0.655 ns, hold +0.115 ns) and
 electrical; the antenna check failed on one net of the base itself (``net4253`` on met3 at a ratio
 of exactly 400, which main's commit e294921 mends). The equivalence job ended inconclusive
-(``no relation between the registers was found``), and the same job on that base's own netlist had
-not ended after seven minutes, so the cause is not yet known.
+(``no relation between the registers was found``), and so did the same job on that base's own
+netlist (``make eco-eq-base``), so the job needs mending for the new base, not the change.
 
 What failed or went unchecked
 -----------------------------

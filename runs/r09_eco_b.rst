@@ -98,7 +98,7 @@ On main at b3ae687
 On the base that main builds at commit b3ae687, Change B took 28 gates, rerouted 57 nets, met
 setup with +2.066 ns at the new bit and passed frozen, routing and slack; electrical failed on 44
 pins (22 nets, worst 1.05 ns) and antenna on the base's own ``net4253``, as in run 8. The
-equivalence job ended inconclusive there too, as it did for Change A.
+equivalence job ended inconclusive there too, as it did for Change A and for the base itself.
 
 What failed or went unchecked
 -----------------------------
