@@ -45,8 +45,3 @@ set_timing_derate -late -cell_delay $sram_delay_late $sram_cells
 set_timing_derate -early -cell_delay $sram_delay_early $sram_cells
 set_timing_derate -late -cell_check $sram_check_late $sram_cells
 set_timing_derate -early -cell_check $sram_check_early $sram_cells
-
-# The macro's view limits addr0, addr1 and wmask0 to 0.04 ns of slew, which no kit cell reaches at
-# the slow corner. We hold every pin to 0.5 ns instead, the limit that the same view sets on the
-# macro's other inputs.
-set_max_transition 0.5 [current_design]

@@ -7,10 +7,13 @@ def = "build/flow/final/pembroke_dsc.def"
 gds = "build/flow/final/pembroke_dsc.gds"
 
 # The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
-# which the kit's abstract leaves out, so that the antenna check protects the nets into it.
+# which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
+# a copy of its view whose 0.04 ns slew limit on addr0, addr1 and wmask0, which no kit cell meets at
+# the slow corner, is raised to 0.5 ns, the view's limit on its other inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/flow/lib/signoff/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[mode]]
@@ -27,12 +30,6 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
-
-# The memory's typical-only view limits its address and mask pins to 0.04 ns of slew, which no
-# kit cell meets at the slow corner; they are held to the SDC's limit instead.
-[[timing.macro_pin]]
-name = ["u_bank_r*_c*.u_memory.u_sram/addr0*", "u_bank_r*_c*.u_memory.u_sram/addr1*", "u_bank_r*_c*.u_memory.u_sram/wmask0*"]
-reason = "the memory view's 0.04 ns input slew limit is below any kit driver's reach; the SDC's limit applies"
 
 # The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
 # run on the block itself.
