@@ -93,8 +93,8 @@ signoff:
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) eco eco-synth eco-xor || failed="$$failed eco"; \
 	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) -k -j 2 signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) -k eco-equivalence || failed="$$failed eco-equivalence"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # The project's own checks on each layout of the respin, with its chains (unchanged by a metal-only
