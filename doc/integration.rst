@@ -4,8 +4,8 @@ Integration notes
 Pembroke-DSC is a flat hard block, placed four times on the detection ASIC, once per sensor tap.
 These notes give what the top level must provide and what it gets from the block. Port behaviour
 and registers are in the Pembroke-DSC interface specification, and the floorplan and its
-derivation are in the Pembroke-DSC design plan. Figures come from the routed layout of run 3
-(commit 7ab2333) unless a row says otherwise.
+derivation are in the Pembroke-DSC design plan. Figures come from the routed base layout of run 7
+(commit e294921) unless a row says otherwise.
 
 Placement and pins
 ------------------
@@ -63,16 +63,24 @@ The block's tree delays ``clk`` from its pin to the registers. The timing views 
 as clock-tree arcs, which the timer adds to a propagated clock, so the top's tree can balance the
 neighbours' registers against the block's port registers.
 
-.. FILL: insertion delay and skew of the redesigned clock tree at each corner, with the run and
-   commit that measured them (make clock-report); the figures below are placeholders to replace.
+The tree is the block's own: a trunk along the centre channel from a buffer beside the clock mux,
+halved three times into eight slice taps, a tap for each bank that also clocks both pins of its
+memory, clock gates copied beside their registers, and leaf trees from the taps and gates. The
+figures below are from ``make clock-report`` on the base layout of run 7 (commit e294921), with
+extracted wires; the respin's metal changes move them by under 0.01 ns. The top should balance
+each copy's ``clk`` pin against the mean.
 
-==========  =====================  ==========================  =====================
-Corner      Insertion delay (ns)   Skew at the registers (ns)  Run
-==========  =====================  ==========================  =====================
-ss          FILL                   FILL                        FILL
-tt          FILL                   FILL                        FILL
-ff          FILL                   FILL                        FILL
-==========  =====================  ==========================  =====================
+==========  ==========================  ==========================  =========================
+Corner      Insertion to the registers  Skew at the registers (ns)  Memory clock pins (ns)
+            (ns), mean and range
+==========  ==========================  ==========================  =========================
+ss          4.05 (3.94 to 4.23)         0.284                       4.10 (4.06 to 4.14)
+tt          2.26 (2.20 to 2.38)         0.180                       2.29 (2.27 to 2.32)
+ff          1.53 (1.48 to 1.61)         0.135                       1.55 (1.54 to 1.57)
+==========  ==========================  ==========================  =========================
+
+Sign-off measures the mean arrival at the port registers as 3.89, 2.21 and 1.50 ns at ss, tt and
+ff. The skew at ss and tt is over the tree's own bound of 0.15 ns, which the block lists as open.
 
 Port budgets
 ------------
@@ -99,28 +107,28 @@ Delays count from the mean clock arrival at the block's registers, which follows
 tree. The constraints assume a sky130_fd_sc_hd__buf_4 driving each input and 30 fF on each output.
 
 The timing views state the same ports as figures at the block's ``clk`` pin. Read back in OpenSTA
-with a propagated clock (``make check-views`` on the run-3 layout at commit b669460), their worst
+with a propagated clock (``make check-views`` on the run-7 layout, commit e294921), their worst
 figures over the ports are:
 
 ==========================  ========  ========  ========
 Figure (ns)                 ss        tt        ff
 ==========================  ========  ========  ========
-clock to output, latest     6.976     3.749     2.469
-clock to output, earliest   6.247     3.362     2.210
-input setup, largest        -2.113    -1.241    -0.874
-input hold, largest         4.321     2.370     1.591
+clock to output, latest     5.774     3.148     2.084
+clock to output, earliest   4.690     2.590     1.739
+input setup, largest        -0.886    -0.615    -0.482
+input hold, largest         3.122     1.743     1.193
 ==========================  ========  ========  ========
 
 The setup figures are negative and the hold figures large because the block's insertion delay
 comes before its port registers. At ss an input's new value may therefore reach the pin up to
-about 2.1 ns after the ``clk`` edge that captures it, and the previous value must be held for up to
-4.3 ns after the edge before. A top whose neighbouring registers are clocked about as late as the
+about 0.9 ns after the ``clk`` edge that captures it, and the previous value must be held for up to
+3.1 ns after that edge. A top whose neighbouring registers are clocked about as late as the
 block's own port registers meets both. The views hold only the block's
 functional mode. Scan shift at the top is timed with the block's netlist, parasitics and shift
 constraints.
 
-The views carry no on-chip variation: writing the slow view without the constraints' derates gave
-the same clock-to-output (6.386 ns on ``px_out_valid``). The top should apply its own 5% derate to
+The views carry no on-chip variation: on the run-3 layout, writing the slow view without the
+constraints' derates gave the same clock-to-output (6.386 ns on ``px_out_valid``). The top should apply its own 5% derate to
 the block's arcs, as to any cell.
 
 Reset and scan sequencing
@@ -154,7 +162,7 @@ Latency and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The defect merge aligns the four taps by cycle count, so the pass-2 latency is fixed. Measured in
-the testbench at commit 7ab2333:
+the testbench at commit 90e7e0a:
 
 ============================  ====================================================================
 Figure                        Value
@@ -162,12 +170,11 @@ Figure                        Value
 pass-2 latency                5 cycles from the west port register to the east port register, the
                               same for every beat of every run
 turnaround, workload run      1,740 cycles from the pass-1 ``eof`` to the set being ready
-turnaround, longest run       2,374 cycles
+turnaround, longest found     3,044 cycles, from a seeded search of the reference model, run as
+                              the second frame of bench run ``worstcase`` (commit 90e7e0a)
 turnaround, worst case        3,674 cycles at ``SWEEP_WIDTH`` = 8, derived from the sequencer's
                               step lengths (interface specification, Turnaround)
 ============================  ====================================================================
-
-.. FILL: measured worst-case turnaround, with its run and commit, beside the derived bound.
 
 Supplies
 --------
@@ -179,8 +186,13 @@ memories, joined to ``VPWR`` and ``VGND`` inside the block. The block's supply p
 straps only where they end, at the block's west and east edges, and must bring its met5 supply
 up to those ends.
 
-.. FILL: feed points of the top on the straps, and the block's static IR drop with the supplies
-   fed there (run and commit), against the 3% per rail.
+The top must join every strap with met5 at both of its ends, on the west and the east edge
+(``VPWR`` at y = 32.64 + 27.2 k um and ``VGND`` at y = 19.04 + 27.2 k um, k = 0 to 61, the ends at
+x = 4.6 and 3,394.8 um). Fed at those 248 points, the static drop inside the block is 0.42% on
+``VPWR`` (7.5 mV) and 0.41% on ``VGND`` at 110.6 mW on the workload at tt, with 6 mW taken for each
+memory (run 7). Each net draws about 61 mA, and each feed point carries 0.3 to 1.2 mA. Fed from the
+east ends alone the drop is 1.2%, but the via4 cuts beside the east memories go over their current
+limit (run 6), so both edges are required.
 
 The static IR drop inside the block is held to 3% of the supply with 6 mW taken for each memory.
 The top's own drop comes on top of the block's, so the ASIC's budget must be shared between the
