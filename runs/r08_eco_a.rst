@@ -1,109 +1,101 @@
-Run 8: Change A on the routed base
-==================================
+Run 8: Change A on the respin's base
+====================================
 
 Change A skips a lane's histogram update when its pair is at full scale and the pass's copy of
-``MODE`` bit 2 is set. ``make eco-a`` ran ``flow/eco_a.tcl`` (commit fcd3960) on the base that the
-layout flow builds from main at commit 84507d4, which keeps the banks' saturation registers, and
-the sign-off groups frozen, routing, antenna, slack and electrical ran on the result with
-``signoff/pembroke_dsc_eco_a.toml``. That base is a preview: the final base adds a new clock tree
-and the memories' derates.
+``MODE`` bit 2 is set. The patched update is the old one ANDed with ``~(skip & step)``, so each lane
+takes one NAND2 and one mux2, with the mux's unused input on its group's tie. ``make eco`` ran
+``flow/eco_a.tcl`` and ``flow/eco_finish.tcl`` with the scripts of commit e3181dd on the routed base
+of run 7 (commit e294921). The whole sign-off ran on the result with
+``signoff/pembroke_dsc_eco_a.toml`` of that commit and gave SIGNOFF PASS, with the base frozen.
 
-The script finds its nets from the registers of the input stage. The update register of each lane
-loads ``accept & lane_enable_now`` and the full-scale step register ``accept & full_scale`` in the
-same cycle, both cleared by reset, and the next value of the spare MODE copy is the copy that the
-beat works with. So the patched update is the old one ANDed with ``~(skip & step)``, one NAND2 and
-one mux2 a lane, with the mux's unused input on its group's tie. ``make eco-eq-a`` proved the routed
-netlist equal to the Change A RTL.
-
-Every gate stands in group 146, beside the update registers. The full-scale detect of lane 0 and
-the skip net are driven by weak cells about 150 um away, so each goes through a pair of inverters
-in the group; the detect of lane 1 has a strong buffer and needs none.
+Every gate stands in group 146, beside the lanes' update registers. The full-scale detect of lane 0
+and the skip net come from weak drivers, so each goes through a pair of inverters in the group.
+The 14 nets that are new or gained or lost a pin were routed, and every other net was held as it
+was. The router found one antenna fault on the new wires and mended it with a jumper, and it ended
+with no violations.
 
 Gates
 -----
 
-====================  ========  =============  ===================================
+====================  ========  =============  =====================================
 Cell                  Function  Place (um)     Use
-====================  ========  =============  ===================================
-``spare_146_inv3``    inverter  2817.7, 847.3  lane 0 full scale, repeater 1
-``spare_146_inv2``    inverter  2806.7, 847.3  lane 0 full scale, repeater 2
-``spare_146_inv1``    inverter  2817.3, 850.0  skip, repeater 1
-``spare_146_inv0``    inverter  2809.4, 855.4  skip, repeater 2
-``spare_146_nand23``  NAND2     2802.6, 850.0  lane 0, not (skip and full scale)
-``spare_146_mux20``   mux2      2817.3, 852.7  lane 0, update while not skipped
+====================  ========  =============  =====================================
+``spare_146_inv0``    inverter  2813.1, 852.7  lane 0 full scale, repeater 1
+``spare_146_inv1``    inverter  2815.0, 852.7  lane 0 full scale, repeater 2
+``spare_146_inv3``    inverter  2818.7, 850.0  skip, repeater 1
+``spare_146_inv2``    inverter  2805.3, 850.0  skip, repeater 2
+``spare_146_nand23``  NAND2     2801.2, 850.0  lane 0, not (skip and full scale)
+``spare_146_mux20``   mux2      2817.7, 852.7  lane 0, update unless skipped
 ``spare_146_nand21``  NAND2     2797.5, 847.3  lane 1, not (skip and full scale)
-``spare_146_mux21``   mux2      2799.8, 852.7  lane 1, update while not skipped
-====================  ========  =============  ===================================
+``spare_146_mux21``   mux2      2798.9, 852.7  lane 1, update unless skipped
+====================  ========  =============  =====================================
 
-8 gates of the 30 allowed, all from one group, so 275 of the 276 groups stay complete and every
-cell is within 131.8 um of one.
+8 of the 30 gates allowed are used, all from one group. 275 of the 276 groups stay complete and
+every cell is within 131.9 um of one (``make eco-checks``).
 
 Before and after
 ----------------
 
-=========================================  ==============  ==============
-Figure                                     Base            Change A
-=========================================  ==============  ==============
-setup slack, func, ss (sign-off)           not run         +0.729 ns
-hold slack, ff (sign-off)                  not run         +0.052 ns
-setup slack of the block, ss (script)      +0.638 ns       +0.638 ns
-hold slack of the block, ff (script)       +0.099 ns       +0.099 ns
-setup slack at ``upd_valid[0]``, ss        +3.122 ns       +1.589 ns
-setup slack at ``upd_valid[1]``, ss        +3.140 ns       +1.796 ns
-hold slack at ``upd_valid[0]``, ff         +0.379 ns       +0.482 ns
-pins over the 0.5 ns slew limit            0               0
-cells added, removed, moved, resized       0               0, 0, 0, 0
-nets rerouted                              0               14
-router violations, antenna violations      0, 0            0, 0
-=========================================  ==============  ==============
+The script's figures come from its own extraction before and after the change
+(``timing_before.txt`` and ``timing_after.txt`` in the ECO's reports). The sign-off figures of the
+base are those of run 7.
 
-The script's figures come from its own extraction at both corners, before and after the change
-(``build/eco/a/reports/timing_before.txt`` and ``timing_after.txt``). The 14 rerouted nets are the
-new ones, the nets that gained or lost a pin, and group 146's tie net. Every other net kept its
-wiring, held as a special net while the router worked.
+=========================================  ================  ================
+Figure                                     Base (run 7)      Change A
+=========================================  ================  ================
+setup slack, func, ss (sign-off)           +0.655 ns         +0.655 ns
+setup slack, func, tt / ff (sign-off)      +4.861 / +5.228   +4.860 / +5.228
+setup slack, shift, ss (sign-off)          +17.40 ns         +17.40 ns
+hold slack, ff (sign-off)                  +0.115 ns         +0.115 ns
+setup / hold slack of the block (script)   +0.626 / +0.118   +0.626 / +0.118
+setup slack at ``upd_valid[0]``, ss        +3.222 ns         +1.663 ns
+setup slack at ``upd_valid[1]``, ss        +3.078 ns         +1.871 ns
+hold slack at ``upd_valid[0]``, ff         +0.372 ns         +0.477 ns
+pins over 0.5 ns of slew (script)          0                 0
+cells added, removed, moved, resized       none              0, 0, 0, 0
+nets rerouted (sign-off)                   none              14
+wire length (sign-off)                     1,936,880 um      1,937,294 um
+skew over all clock pins (sign-off)        0.292 ns          0.291 ns
+power on the workload, tt                  110.61 mW         110.61 mW
+=========================================  ================  ================
 
-Sign-off and mask check
------------------------
+The worst paths of the block are unchanged, since the new logic sits on paths with 1.6 ns or more
+to spare.
 
-::
+Sign-off excerpt
+----------------
 
-    PASS  antenna      1 of 1 items passed
-    PASS  frozen       7 of 7 items passed
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  routing      6 of 6 items passed
-    figures: wire_length_um=1.9475e+06 period_ns=12.82 setup_slack_ns=0.7285 hold_slack_ns=0.052311
+From ``build/signoff/pembroke_dsc_eco_a.log``::
 
-``make eco-xor-a`` compared the GDS with the base's on 52 layers: the 33 layers up to li1 are
-clean, and mcon, met1, via, met2, via2 and met3 differ (XOR PASS). The scan shift through all 8
-chains, the four-state reset run and the spare check passed on the layout.
+    PASS  frozen       7 of 7 items passed, 215 s
+    PASS  electrical   19 of 19 items passed, 260 s
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  rtl          7 of 7 items passed, 508 s
+            note: not a full proof: 208 of 21617 compare points rest on 20000 random cycles (u_sweep.count_sum[10], u_sweep.count_sum[11], u_sweep.count_sum[12] and 205 more)
+    PASS  lvs          10 of 10 items passed, 819 s
+    PASS  drc          3 of 3 items passed, 1191 s
+    SIGNOFF PASS pembroke_dsc-eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
 
-On the run-3 base
------------------
+The frozen check found 0 changes in ports, pins, pin order, outline, placement, clock tree and the
+base layers. Sign-off's equivalence check proved all 7,025 registers and 94 outputs equal to the
+synthesized netlist of the Change A RTL, and its RTL check passed as well.
 
-The same script on the run-3 base (commit fcd3960) took 8 gates in groups 147 and 120, since
-opening group 146 there would have left cells more than 150 um from a complete group. The lane-0
-detect then crossed 256 um between the two groups on one inverter, and that net's slew was 0.69 ns
-against 0.5 ns. A spare ``inv_1`` drives about 115 um of routed wire within the limit, while
-neighbouring groups lie about 120 um apart along x plus y, so a spare can carry a signal from one
-group to the next only just, if at all.
-
-On main at b3ae687
-------------------
-
-The scripts of commit f8c437a ran again on the base that main builds at commit b3ae687, with the
-designed clock tree and the memories' corner factors. Change A took 8 gates, all in group 146,
-rerouted 14 nets, and passed frozen, routing, slack (setup +0.655 ns, hold +0.115 ns) and
-electrical; the antenna check failed on one net of the base itself (``net4253`` on met3 at a ratio
-of exactly 400, which main's commit e294921 mends). The equivalence job ended inconclusive
-(``no relation between the registers was found``), and so did the same job on that base's own
-netlist (``make eco-eq-base``), so the job needs mending for the new base, not the change.
+``make eco-checks`` on the layout: the scan shift through all 8 chains, the four-state run, the
+spare check and the current-density check pass (via4 of ``VGND`` at 0.956 of its limit, as on the
+base).
 
 What failed or went unchecked
 -----------------------------
 
-The clock report fails on this base and on its changed layouts alike (skew at the registers 0.363
-ns at ss against the tree's bound of 0.25 ns), from the tree that the flow builds at that
-commit; the change touches no clock net. The current-density check runs on the base's sign-off
-configuration only, so it was not run on the changed layout. The whole sign-off (DRC, LVS, power,
-the testbench on the netlist) was not run.
+- The clock report fails as on the base: skew at the registers 0.284 ns at ss and 0.177 ns at tt
+  against the tree's bound of 0.15 ns (0.134 ns at ff passes). The change touches no clock net.
+- The equivalence job (``make eco-equivalence``) ended inconclusive on this layout's netlist after
+  9.5 minutes. 623 registers of the layout, the spare flops among them, found no partner in the
+  RTL, and the 103 compare points that rest on them were not compared in full. On the preview
+  base, before the designed clock tree copied the clock gates, the same job proved the layout
+  equal to the Change A RTL. This is an open item, and sign-off's own equiv and rtl checks are the
+  proof that stands for now.
+- ``make eco-xor`` compared the GDS with the base's up to li1 (33 layers, none differ, XOR PASS) on
+  the layouts of a first ``make eco``. ``make eco`` then ran again with the same gates and nets,
+  and the XOR was not repeated on the GDS that was signed off. Sign-off's frozen check covers the
+  base layers of that GDS.
