@@ -54,7 +54,88 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 436,250
      - 87,237
      - 41,611
+   * - 4
+     - c462cee
+     - filled GDS, sign-off of timing, clocks, electrical and SDC
+     - +1.179 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 86,541
+     - 40,915
+   * - 5
+     - 02ee4ab
+     - filled GDS, sign-off of timing, clocks and electrical
+     - +1.327 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 14 edges
+     - 0 router
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 6
+     - 94b89a9
+     - run 3's layout again: power, IR drop, current density, density deck
+     - not run
+     - not run
+     - not run
+     - 0 (run 3)
+     - 0 deck, with density
+     - 436,250
+     - 87,237
+     - 41,611
+   * - 7
+     - e294921
+     - filled GDS, whole sign-off
+     - +0.655 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - not recorded
+     - 0 router, 0 deck, with density
+     - 433,673
+     - 85,712
+     - 40,086
+   * - 8
+     - e3181dd
+     - Change A on run 7, whole sign-off
+     - +0.655 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - not run (14 nets routed)
+     - 0 router, 0 deck, with density
+     - 433,673
+     - 85,712
+     - 40,086
+   * - 9
+     - e3181dd
+     - Change B on run 7, whole sign-off
+     - +0.655 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - not run (57 nets routed)
+     - 0 router, 0 deck, with density
+     - 433,673
+     - 85,712
+     - 40,086
+   * - 10
+     - e3181dd
+     - respin (Change B on run 8), whole sign-off
+     - +0.655 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - not run (57 nets routed)
+     - 0 router, 0 deck, with density
+     - 433,673
+     - 85,712
+     - 40,086
 
-Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``.
+Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
+``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
+``r07_respin_base.rst``, ``r08_eco_a.rst``, ``r09_eco_b.rst`` and ``r10_respin.rst``.
+Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
+are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
 command with ``--record``.
