@@ -60,9 +60,9 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - +1.179 (sign-off)
      - 0
      - +0.087 (sign-off)
-     - not recorded
-     - not recorded
-     - not recorded
+     - 1 (cleared in detailed routing)
+     - 0 router
+     - 432,368
      - 86,541
      - 40,915
    * - 5
@@ -93,7 +93,7 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - +0.655 (sign-off)
      - 0
      - +0.115 (sign-off)
-     - not recorded
+     - 13 (cleared in detailed routing)
      - 0 router, 0 deck, with density
      - 433,673
      - 85,712
