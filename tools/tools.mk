@@ -201,8 +201,8 @@ $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)/$(TOP).gds
 
 # sign-off's timing and layout checks on the routed block
 # The whole sign-off of the base and of each layout of the respin, two runs at a time (make -j 2).
-# RELEASE=1 applies the release bars to the base and the respin; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# RELEASE=1 applies the release bars to the base and the respin, which then compare their figures
+# with runs/signoff.csv; SIGNOFF_FLAGS=--record renews that file in the other runs.
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_respin
 SIGNOFF_FLAGS ?=
 RELEASE ?=
@@ -218,7 +218,7 @@ signoff-run-$(TOP)_respin: $(ECO)/respin/final/$(TOP).gds $(ECO)/synth_respin/$(
 
 signoff-run-%:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml $(SIGNOFF_FLAGS) $(call release_flag,$*) --out build/signoff/$* \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml $(or $(call release_flag,$*),$(SIGNOFF_FLAGS)) --out build/signoff/$* \
 	    > build/signoff/$*.log 2>&1; status=$$?; tail -3 build/signoff/$*.log; exit $$status
 
 signoff-layout: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
