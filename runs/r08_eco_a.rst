@@ -89,13 +89,13 @@ What failed or went unchecked
 
 - The clock report fails as on the base: skew at the registers 0.284 ns at ss and 0.177 ns at tt
   against the tree's bound of 0.15 ns (0.134 ns at ff passes). The change touches no clock net.
-- The equivalence job (``make eco-equivalence``) ended inconclusive on this layout's netlist after
-  9.5 minutes. 623 registers of the layout, the spare flops among them, found no partner in the
-  RTL, and the 103 compare points that rest on them were not compared in full. On the preview
-  base, before the designed clock tree copied the clock gates, the same job proved the layout
-  equal to the Change A RTL. This is an open item, and sign-off's own equiv and rtl checks are the
-  proof that stands for now.
-- ``make eco-xor`` compared the GDS with the base's up to li1 (33 layers, none differ, XOR PASS) on
-  the layouts of a first ``make eco``. ``make eco`` then ran again with the same gates and nets,
-  and the XOR was not repeated on the GDS that was signed off. Sign-off's frozen check covers the
-  base layers of that GDS.
+- The equivalence job (``make eco-equivalence``) first ended inconclusive on the final layouts: no
+  register of the layout was paired with the clock gate copies that the designed tree adds. The
+  job's netlist now joins each copy to its original gate (commit d2ed402), and the job then proved
+  this layout's netlist equal to the RTL of Change A (EQUIVALENT, exit 0, about a minute); the base's
+  netlist is proved equal to the base RTL the same way, and Change A's netlist against Change B's
+  RTL fails (NOT-EQUIVALENT), as it must. Sign-off's own equiv and rtl checks prove the netlist as
+  it stands, copies included.
+- ``make eco-xor`` found the layers up to li1 clean against the base (33 layers, none differ; above li1
+  mcon, met1, via, met2, via2, met3, via3 and met4 differ). The clean-checkout rebuild of the
+  release (``make signoff``) gave the same DEF, byte for byte, and the same XOR result.

@@ -73,10 +73,14 @@ What failed or went unchecked
   for the memory inputs are met.
 - The clock report fails as on the base: skew at the registers 0.277 ns at ss and 0.169 ns at tt
   against 0.15 ns (0.126 ns at ff passes).
-- The equivalence job (``make eco-equivalence``) has not been run on the respin. It ran on Change A
-  only, where it ended inconclusive (run 8). This is an open item, and sign-off's own equiv and
-  rtl checks are the proof that stands for now.
-- ``make eco-xor`` found the layers up to li1 clean against the base (XOR PASS) on the layouts of a
-  first ``make eco``, and was not repeated on the rebuilt GDS that was signed off. Sign-off's frozen
-  check covers the base layers of that GDS.
+- The equivalence job (``make eco-equivalence``) first ended inconclusive on the final layouts: no
+  register of the layout was paired with the clock gate copies that the designed tree adds. The
+  job's netlist now joins each copy to its original gate (commit d2ed402), and the job then proved
+  this layout's netlist equal to the RTL of the respin (EQUIVALENT, exit 0, about a minute); the base's
+  netlist is proved equal to the base RTL the same way, and Change A's netlist against Change B's
+  RTL fails (NOT-EQUIVALENT), as it must. Sign-off's own equiv and rtl checks prove the netlist as
+  it stands, copies included.
+- ``make eco-xor`` found the layers up to li1 clean against the base (33 layers, none differ; above li1
+  mcon, met1, via, met2, via2, met3, via3 and met4 differ). The clean-checkout rebuild of the
+  release (``make signoff``) gave the same DEF, byte for byte, and the same XOR result.
 - The Change A figures at ``upd_valid`` were not read again on the respin.
