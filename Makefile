@@ -91,7 +91,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) layout views check-views || failed="$$failed layout"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
-	$(MAKE) eco eco-synth eco-xor || failed="$$failed eco"; \
+	$(MAKE) eco eco-synth eco-xor views-respin check-views-respin || failed="$$failed eco"; \
 	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) -k -j 2 signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) -k eco-equivalence || failed="$$failed eco-equivalence"; \
