@@ -139,3 +139,32 @@ Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so the
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
 command with ``--record``.
+
+Release 1.0 run
+---------------
+
+The release was built from a clean checkout of commit dcaac79 with an empty build folder by
+``make signoff RELEASE=1 SIGNOFF_FLAGS=--record``. It rebuilt the base and the three respin layouts
+byte for byte as signed off in runs 7 to 10, made and read back the base's views, and ran the
+project's checks, the XOR and the sign-off runs. Three things in that run needed a second go:
+
+- ``--release`` refuses ``--record`` in the same run, since a release compares its figures with
+  the record, so the base's and the respin's release runs stopped at once. The Makefile now keeps
+  ``--record`` out of release runs (commit d2ed402), and both were run again from the same
+  checkout after a fast-forward to that commit, which changed no input of the layouts.
+- The respin's release run was stopped by the machine running out of memory while four sign-off
+  runs and a landing check ran side by side, and was run again alone.
+- The equivalence job's netlist did not yet join the clock gate copies; after commit d2ed402 it
+  proved all three respin layouts from the same checkout.
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base, ``--release``     SIGNOFF PASS, 30 checks, the record check within 2% of run 7
+respin, ``--release``   SIGNOFF PASS, 31 checks, the record check within 2% of run 10
+Change A, Change B      SIGNOFF PASS each (``--record``, figures equal to runs 8 and 9)
+XOR through li1         clean for Change A, Change B and the respin
+equivalence             EQUIVALENT for Change A, Change B and the respin
+own checks              pass on every layout but the clock report (skew 0.284 and 0.277 ns
+                        at ss against 0.15 ns), which is listed in ``signoff/pending``
+======================  ==================================================================
