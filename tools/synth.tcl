@@ -26,7 +26,12 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter SWEEP_WIDTH=$sweep_width {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# Synthesis builds at a late derate of 1.20, 15% over the constraints' 1.05, and reports at theirs.
+# Without that margin the sweep's column merges came out as ripple adders that met the clock only
+# with ideal clocks, and the skew between a bank's clock tap and its merge's took the rest.
+set_timing_derate -late -cell_delay 1.20
+synthesize -effort high -stages $out_dir/stages
+set_timing_derate -late -cell_delay 1.05
 write_netlist $out_dir/$top.v
 
 report_results > $out_dir/results.txt
