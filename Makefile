@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW := build/flow
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
-.PHONY: spares cts global-route route fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
+.PHONY: spares cts global-route route balance fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
 .PHONY: signoff signoff-run checks scan-sim xsim check-spares clock-report check-current sim sim-width4
 .PHONY: counter-proofs mutant-proofs sweep-index-proofs eco-checks signoff-run
 all: place timing check-floorplan
@@ -56,6 +56,7 @@ spares: $(FLOW)/6_spares.odb
 cts: $(FLOW)/7_cts.odb
 global-route: $(FLOW)/8_global_route.odb
 route: $(FLOW)/9_route.odb
+balance: $(FLOW)/9_balance.odb
 fill: $(FLOW)/final/$(TOP).def
 gds: $(FLOW)/final/$(TOP).gds
 layout: gds summary

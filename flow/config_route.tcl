@@ -73,6 +73,29 @@ set clock_balance_margin 0.03
 set clock_balance_band 0.03
 set clock_balance_detailed 0
 
+# Balancing on the final routes: after detailed routing, each round extracts the layout, resizes
+# clock cells one step at a time while the skew at the registers falls on those wires, and routes the
+# resized cells' nets again with every other net held. Rounds stop when the skew no longer falls.
+set clock_balance_rounds 6
+set clock_balance_moves 400
+set clock_balance_levels 8
+set clock_balance_clearance 0.02
+set clock_balance_max_slew 0.35
+set clock_balance_route_rounds 4
+set clock_balance_route_args {}
+set clock_balance_pin_layers {li1 met1 met2}
+
+# Families that a balanced clock cell may take, each from its slowest master to its fastest: a
+# change takes the next master of its own family, or the one of the same drive in another family of
+# its group. Delay buffers extend the clock buffers below their smallest size. The smallest cells
+# are left out, since the router can't reach their pins beside some neighbours.
+set clock_balance_groups {
+    {clkbuf {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+     buf {buf_2 buf_4 buf_6 buf_8 buf_12 buf_16}}
+    {clkinv {clkinv_2 clkinv_4 clkinv_8 clkinv_16} inv {inv_2 inv_4 inv_6 inv_8 inv_12 inv_16}}
+    {sdlclkp {sdlclkp_1 sdlclkp_2 sdlclkp_4}}
+}
+
 # Slew aimed at the flops' clock pins at the slow corner, which leaves them near 130 ps at the
 # typical corner against sign-off's 150 ps.
 set clock_max_slew 0.2

@@ -608,68 +608,10 @@ proc eco_timing {label registers} {
     puts [exec cat $eco_dir/reports/timing_$label.txt]
 }
 
-# Held routing. The changed nets lose their wires and the patched layout is written. Every other
-# net with wires then becomes a special net whose shapes the routers must keep clear of, the changed
-# nets are routed, and their wiring is written for eco_splice.py to put into the patched DEF.
-proc wire_to_special {net} {
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set box [$shape getBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$via ne "NULL"} {
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-            }
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-}
-
-# Held nets whose wires lie within a margin of a violation the router left
-proc nets_near_violations {report nets margin} {
-    set boxes {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
-                expr {round($value * $::dbu)}
-            }]
-        }
-    }
-    close $file
-    set near {}
-    foreach net $nets {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                foreach box $boxes {
-                    lassign $box x0 y0 x1 y1
-                    if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
-                        lappend near $net
-                        break
-                    }
-                }
-                if {[lsearch -exact $near $net] >= 0} {
-                    break
-                }
-            }
-        }
-    }
-    return $near
-}
+source flow/held_route.tcl
 
 proc eco_route {} {
-    global block eco_dir eco_touched top
+    global eco_dir
 
     set file [open $eco_dir/reports/registers.txt w]
     foreach inst $::eco_watch {
@@ -677,7 +619,7 @@ proc eco_route {} {
     }
     close $file
 
-    # claimed gates, and the changed nets without their wires
+    # claimed gates
     set file [open $eco_dir/reports/gates.txt w]
     foreach inst $::eco_claimed {
         lassign [inst_centre $inst] x y
@@ -686,72 +628,9 @@ proc eco_route {} {
     }
     close $file
     puts "eco: [llength $::eco_claimed] gates of $::eco_gate_budget"
-    foreach net $eco_touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [llength $eco_touched] nets to route"
-    write_def $eco_dir/patched.def
 
-    set held_nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [lsearch -exact $eco_touched $net] >= 0 || [$net getWire] eq "NULL"} {
-            continue
-        }
-        wire_to_special $net
-        lappend held_nets $net
-    }
-    puts "eco: [llength $held_nets] nets held as special nets"
-
-    # Where the router can't close beside held wires, the held nets next to what it left are
-    # released and routed again with the changed nets, one round at a time.
-    dict for {layer adjustment} $::global_route_adjustment {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
     # A metal-only change may add no cell, so a router that mends antennas with cells is told, by
     # words in ECO_ROUTE_ARGS, to mend them in metal.
     set route_args [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
-    set instances [llength [$block getInsts]]
-    for {set round 1} {1} {incr round} {
-        global_route -allow_congestion
-        detailed_route -output_drc $eco_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-            {*}$route_args
-        set violations [detailed_route_num_drvs]
-        if {[llength [$block getInsts]] != $instances} {
-            error "eco: the router added [expr {[llength [$block getInsts]] - $instances}] cells to a metal-only change"
-        }
-        puts "eco: round $round, [llength $eco_touched] nets routed, $violations routing violations"
-        if {$violations == 0 || $round == $::eco_route_rounds} {
-            break
-        }
-        set released [nets_near_violations $eco_dir/reports/route_drc.rpt $held_nets $::eco_release_margin]
-        foreach net $released {
-            foreach swire [$net getSWires] {
-                odb::dbSWire_destroy $swire
-            }
-            $net clearSpecial
-            set held_nets [lsearch -all -inline -not -exact $held_nets $net]
-            touch $net
-            puts "eco: released [$net getName]"
-        }
-        if {![llength $released]} {
-            break
-        }
-    }
-
-    set file [open $eco_dir/reports/nets.txt w]
-    foreach net $eco_touched {
-        puts $file [$net getName]
-    }
-    close $file
-
-    # Held shapes may be router patches that a special wire can't describe in DEF, and only the
-    # changed nets' wiring is taken from here.
-    foreach net $held_nets {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-    }
-    write_def $eco_dir/routed_nets.def
+    set ::eco_touched [held_route $::eco_touched $eco_dir $::eco_route_rounds $::eco_release_margin $route_args]
 }

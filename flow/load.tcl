@@ -1,5 +1,5 @@
 # A saved stage with both corners loaded, its wire estimates and the flow's constraints
-# The stage sets start_stage, and parasitics to placement, global_routing, extracted or none.
+# The stage sets start_stage (or start_def), and parasitics to placement, global_routing, extracted or none.
 # Once the clock tree stands, the constraints are read with port budgets that follow it.
 
 source flow/config.tcl
@@ -12,7 +12,15 @@ dict for {corner lib} $corner_libs {
     read_liberty -corner $corner $lib
     read_liberty -corner $corner $sram_lib
 }
-read_db $build_dir/$start_stage.odb
+# A stage may start from a DEF in place of the saved database (start_def).
+if {[info exists start_def]} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_def $start_def
+} else {
+    read_db $build_dir/$start_stage.odb
+}
 set block [ord::get_db_block]
 
 set_dont_use $dont_use

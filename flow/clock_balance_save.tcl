@@ -1,0 +1,53 @@
+# The balanced layout: the round whose layout had the least skew, saved as the stage after routing
+
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set rounds [lsort -dictionary [glob -nocomplain -directory $build_dir/balance -type d round_*]]
+if {![llength $rounds]} {
+    error "clock balance: no rounds in $build_dir/balance"
+}
+
+# Each round measured the layout that it was given: the routed one, or the round before's.
+set best {}
+set lines {}
+foreach dir $rounds {
+    set round [string range [file tail $dir] 6 end]
+    if {![file exists $dir/skew.txt]} {
+        error "clock balance: round $round measured nothing"
+    }
+    set skew [lindex [exec cat $dir/skew.txt] 0]
+    set layout [expr {$round == 1 ? "$build_dir/9_route.def" : "$build_dir/balance/round_[expr {$round - 1}]/spliced.def"}]
+    if {![llength $best] || $skew < [lindex $best 0]} {
+        set best [list $skew $round $layout]
+    }
+    if {[file exists $dir/reports/summary.txt]} {
+        lassign [exec cat $dir/reports/summary.txt] resized routed
+    } else {
+        lassign {0 0} resized routed
+    }
+    lappend lines [format "round %2d  skew of its layout %.3f ns  cells resized %3d  nets routed %4d" $round $skew $resized $routed]
+}
+lassign $best skew round layout
+lappend lines [format "kept the layout measured in round %d, skew %.3f ns at the slow corner" $round $skew]
+file mkdir $build_dir/reports
+set file [open $build_dir/reports/balance.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+set start_def $layout
+set ::clock_tree_built 1
+set parasitics extracted
+source flow/load.tcl
+
+check_placement -verbose
+detailed_route -check_only
+set drc [detailed_route_num_drvs]
+puts "clock balance: $drc routing violations"
+
+write_db $build_dir/9_balance.odb
+write_def $build_dir/9_balance.def
+
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage 9_balance [dict create drc $drc]
