@@ -2,7 +2,7 @@
 # rerouted nets, the final database and netlist, and the GDS. Included by the Makefile after
 # tools.mk. Change B of the respin goes onto the Change A layout.
 
-ECO_LAYOUT_INPUTS := flow/eco_setup.tcl flow/eco_finish.tcl flow/eco_splice.py $(ROUTE_INPUTS)
+ECO_LAYOUT_INPUTS := flow/eco_setup.tcl flow/held_route.tcl flow/eco_finish.tcl flow/eco_splice.py $(ROUTE_INPUTS)
 
 # laypnr's detailed_route mends antennas with cells unless told to use metal bridges alone.
 export ECO_ROUTE_ARGS := -bridge_antennas
@@ -11,7 +11,7 @@ export ECO_ROUTE_ARGS := -bridge_antennas
 define eco_layout
 @rm -rf $(3) && mkdir -p $(3)/logs
 ECO_BASE=$(2) ECO_DIR=$(3) $(LAYPNR) flow/eco_$(1).tcl > $(3)/logs/eco.log 2>&1 || { tail -40 $(3)/logs/eco.log; exit 1; }
-@grep -h '^eco: \(gate\|[0-9]* gates\|round\|[0-9]* nets\)' $(3)/logs/eco.log
+@grep -h '^eco: \(gate\|[0-9]* gates\)\|^held route: \(round\|[0-9]* nets\)' $(3)/logs/eco.log
 python3 flow/eco_splice.py $(3)/patched.def $(3)/routed_nets.def $(3)/reports/nets.txt $(3)/spliced.def
 ECO_BASE=$(2) ECO_DIR=$(3) $(LAYPNR) flow/eco_finish.tcl > $(3)/logs/finish.log 2>&1 || { tail -40 $(3)/logs/finish.log; exit 1; }
 @grep -h '^eco:' $(3)/logs/finish.log

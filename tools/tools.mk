@@ -137,7 +137,33 @@ $(STAMPS)/route.sum: flow/route.tcl $(ROUTE_INPUTS) $(FLOW)/8_global_route.odb F
 $(FLOW)/9_route.odb: $(STAMPS)/route.sum
 	$(call layout,route)
 
-$(STAMPS)/fill.sum: flow/fill.tcl $(ROUTE_INPUTS) $(FLOW)/9_route.odb FORCE
+# Clock balancing on the routed layout, in rounds: each round is a laypnr session that measures and
+# resizes, and the wiring of the nets that it routed is spliced into its layout for the next.
+BALANCE_INPUTS := flow/clock_balance.tcl flow/clock_balance_save.tcl flow/held_route.tcl flow/eco_splice.py
+
+$(STAMPS)/balance.sum: $(BALANCE_INPUTS) $(ROUTE_INPUTS) $(FLOW)/9_route.odb FORCE
+	$(stamp)
+
+$(FLOW)/9_balance.odb: $(STAMPS)/balance.sum
+	@rm -rf $(FLOW)/balance && mkdir -p $(FLOW)/balance $(LOGS)
+	@date +%s > $(LOGS)/balance.began
+	@layout=$(FLOW)/9_route.def; \
+	for round in $$(seq 1 20); do \
+	    dir=$(FLOW)/balance/round_$$round; \
+	    mkdir -p $$dir; \
+	    BALANCE_ROUND=$$round BALANCE_DEF=$$layout BALANCE_DIR=$$dir $(LAYPNR) flow/clock_balance.tcl > $$dir/balance.log 2>&1 \
+	        || { tail -40 $$dir/balance.log; exit 1; }; \
+	    grep -h '^clock balance: \(round\|stop\)\|^held route: round' $$dir/balance.log; \
+	    if [ -f $$dir/stop ]; then break; fi; \
+	    python3 flow/eco_splice.py $$dir/patched.def $$dir/routed_nets.def $$dir/reports/nets.txt $$dir/spliced.def || exit 1; \
+	    layout=$$dir/spliced.def; \
+	done; \
+	test -f $$dir/stop || { echo "clock balance: no round stopped"; exit 1; }
+	$(LAYPNR) flow/clock_balance_save.tcl > $(LOGS)/balance_save.log 2>&1 || { tail -40 $(LOGS)/balance_save.log; exit 1; }
+	@echo $$(( $$(date +%s) - $$(cat $(LOGS)/balance.began) )) > $(LOGS)/balance.seconds
+	@grep -h '^kept\|^clock balance\|^stage:' $(LOGS)/balance_save.log
+
+$(STAMPS)/fill.sum: flow/fill.tcl $(ROUTE_INPUTS) $(FLOW)/9_balance.odb FORCE
 	$(stamp)
 
 $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).odb $(FLOW)/final/$(TOP).v &: $(STAMPS)/fill.sum
