@@ -252,7 +252,7 @@ signoff-layout: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
 
 # one line of figures for each stage, with its wall time
 STAGES := floorplan:1_floorplan scan_chains:2_scan global_place:3_global_place repair:4_repair \
-    detail_place:5_placed spares:6_spares cts:7_cts global_route:8_global_route route:9_route fill:10_fill
+    detail_place:5_placed spares:6_spares cts:7_cts global_route:8_global_route route:9_route balance:9_balance fill:10_fill
 
 $(FLOW)/reports/%.txt: flow/report_early.tcl $(ROUTE_INPUTS) $(FLOW)/%.odb
 	@mkdir -p $(LOGS)
