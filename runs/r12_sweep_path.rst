@@ -49,12 +49,12 @@ The speed goal gave the same result as the same effort without it, because synth
 and kept the balanced build, which its estimate rated better (by 0.7% at the default effort). At
 derates of 1.10 and 1.15 the medium-effort build stood against the high-effort one. A derate of
 1.20 gave the best slack for no area, so ``tools/synth.tcl`` now builds at high effort under a late
-cell derate of 1.20 (commit c9b8f34). Synthesis now takes 26 s of CPU time in place of 6.
+cell derate of 1.20 (commit 9057da0). Synthesis now takes 26 s of CPU time in place of 6.
 
 Layout
 ------
 
-The trial layout was built with ``make layout`` at commit c9b8f34 and checked by sign-off with
+The trial layout was built with ``make layout`` at commit 9057da0 and checked by sign-off with
 ``signoff run signoff/pembroke_dsc.toml --only slack,electrical -j 4`` and ``--only power`` (all
 passed). Its clock tree and spare cells come from release 1.0's scripts, which are due to change,
 so it is a trial of the synthesis settings and not a new base. The column merges' carry chains are
