@@ -16,6 +16,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 # east edge loads
 set_load 0.030 [all_outputs]
 
+# Every pin is held to 0.5 ns of slew, the limit that the memory view sets on most of its inputs,
+# in layout and in sign-off alike. It keeps the cells well inside their own 1.5 ns, and a metal-only
+# change must meet it too.
+set_max_transition 0.5 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

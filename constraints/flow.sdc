@@ -3,11 +3,6 @@
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl
 
-# Layout repairs every pin to 0.5 ns of slew, the memory view's limit on its inputs, which keeps
-# margin to the cells' own 1.5 ns. Sign-off holds the cells to their own limits and the memory
-# inputs to 0.5 ns through the flow's copy of the memory view.
-set_max_transition 0.5 [current_design]
-
 # The two clocks never run at the same time and meet only at the clock mux, where scan_en picks
 # one of them. With scan_en free both pass the mux, so they are kept apart here, while each mode's
 # case analysis lets only one through.

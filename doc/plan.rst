@@ -186,10 +186,11 @@ input ports (5.1 ns outside)            registered at the pin
 output ports (6.4 ns outside)           registered at the pin
 ======================================  =====================================================
 
-Layout repairs every pin to 0.5 ns of slew, the limit that the memory view sets on most of its
-inputs. The view limits addr0, addr1 and wmask0 to 0.04 ns, which no kit cell meets at ss, so the
-flow reads a copy without that limit and sign-off a copy that sets it to 0.5 ns. Sign-off holds
-every other pin to the cells' own limits (1.5 ns), which the respin's long spare-cell nets need.
+Every pin is held to 0.5 ns of slew, the limit that the memory view sets on most of its inputs.
+The constraints of both modes and of layout share that limit, so layout repairs the base to it and
+sign-off judges the base and every metal-only change against it, well inside the cells' own 1.5 ns.
+The view limits addr0, addr1 and wmask0 to 0.04 ns, which no kit cell meets at ss, so the flow
+reads a copy without that limit and sign-off a copy that sets it to 0.5 ns.
 
 Memory timing at the corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
