@@ -314,11 +314,6 @@ for {set step 1} {$step <= $clock_balance_moves} {incr step} {
 set values [arrivals]
 lassign [ends $values] low - high -
 set planned [expr {$high - $low}]
-set file [open $round_dir/reports/changes.txt w]
-dict for {inst old} $changed {
-    puts $file "[$inst getName] $old [[$inst getMaster] getName]"
-}
-close $file
 puts [format "clock balance: round %s, %d cells resized, skew %.3f ns on the present wires" \
     $::env(BALANCE_ROUND) [dict size $changed] $planned]
 if {![dict size $changed]} {
@@ -326,25 +321,56 @@ if {![dict size $changed]} {
 }
 
 # Only the resized cells may move while they are legalized, and they keep their status, which holds
-# the trunk's cells in place.
-set locked {}
-set kept [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $changed $inst]} {
-        dict set kept $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# the trunk's cells in place. A resized cell that legalizing would take further than
+# clock_balance_max_move keeps its old size, since its new wires would then differ from those that
+# judged it.
+set origin [dict create]
+dict for {inst old} $changed {
+    dict set origin $inst [list [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set max_move [expr {round($clock_balance_max_move * $dbu)}]
+for {set pass 1} {1} {incr pass} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed $inst]} {
+            $inst setPlacementStatus PLACED
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set reverted 0
+    dict for {inst old} $changed {
+        lassign [dict get $origin $inst] location status orient
+        lassign [$inst getLocation] x y
+        if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $max_move} {
+            $inst swapMaster [$db findMaster $old]
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            dict unset changed $inst
+            incr reverted
+        }
+    }
+    puts "clock balance: legalizing pass $pass, $reverted resized cells would move too far and keep their size"
+    if {!$reverted} {
+        break
+    }
 }
-dict for {inst status} $kept {
-    $inst setPlacementStatus $status
+dict for {inst entry} $origin {
+    $inst setPlacementStatus [lindex $entry 1]
+}
+set file [open $round_dir/reports/changes.txt w]
+dict for {inst old} $changed {
+    puts $file "[$inst getName] $old [[$inst getMaster] getName]"
+}
+close $file
+if {![dict size $changed]} {
+    stop "every resize would move its cell too far"
 }
 check_placement -verbose
 
