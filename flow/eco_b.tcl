@@ -307,32 +307,34 @@ foreach members $taps {
     lappend tap_places [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $status_y]
 }
 
-# Edges of the tree and the repeaters on them. The gates left over from the logic are spread over
-# the edges so that the longest stretch of wire is as short as the budget allows.
+# Edges of the tree, each with its source's driver: a bank's event register, or the NAND2 that ends
+# a tap.
 set logic_gates [expr {1 + 3 + 1 + [dict size $events] - 1}]
-set spare_repeaters [expr {$eco_gate_budget - [llength $eco_claimed] - $logic_gates}]
 set edges {}
+set edge_drivers {}
 foreach members $taps place $tap_places {
     lassign $place tx ty
     foreach event $members {
-        lassign [driver_place [lindex $event 0]] dx dy
-        dict set edges "event [[lindex $event 0] getName]" [microns [expr {abs($dx - $tx) + abs($dy - $ty)}]]
+        set net [lindex $event 0]
+        lassign [driver_place $net] dx dy
+        dict set edges "event [$net getName]" [microns [expr {abs($dx - $tx) + abs($dy - $ty)}]]
+        dict set edge_drivers "event [$net getName]" $net
     }
 }
 for {set k 1} {$k < [llength $tap_places]} {incr k} {
     lassign [lindex $tap_places [expr {$k - 1}]] px py
     lassign [lindex $tap_places $k] tx ty
     dict set edges "trunk $k" [microns [expr {abs($tx - $px) + abs($ty - $py)}]]
+    dict set edge_drivers "trunk $k" nand2
 }
 lassign [lindex $tap_places end] px py
 dict set edges "trunk status" [microns [expr {abs($status_x - $px) + abs($status_y - $py)}]]
-set repeaters {}
-dict for {edge length} $edges {
-    dict set repeaters $edge 0
-}
+dict set edge_drivers "trunk status" nand2
 
-# Repeaters closer together than the groups stand would share a group, so an edge gets no more
-# than its length over the groups' pitch (the median distance to the nearest group).
+# A repeater stands in the free group nearest its target, which can be half the groups' pitch (the
+# median distance to the nearest group) away. The first stretch of an edge is cut by that much. The
+# inverters' stretches are not, since their reach is planned for an input slew of 0.5 ns and they
+# see far less.
 set spacings {}
 dict for {group centre} $group_centres {
     lassign $centre gx gy
@@ -348,37 +350,51 @@ dict for {group centre} $group_centres {
 }
 set group_pitch [microns [lindex [lsort -integer $spacings] [expr {[llength $spacings] / 2}]]]
 puts [format "eco: spare groups %.1f um apart" $group_pitch]
-for {set i 0} {$i < $spare_repeaters} {incr i} {
-    set longest {}
-    dict for {edge length} $edges {
-        set count [dict get $repeaters $edge]
-        set stretch [expr {$length / ($count + 1)}]
-        if {$count + 1 <= $length / $group_pitch && (![llength $longest] || $stretch > [lindex $longest 1])} {
-            set longest [list $edge $stretch]
+
+# reach of a fresh spare gate of a kind, with no load yet
+proc master_reach {kind} {
+    foreach {name master count} $::spare_group {
+        if {$name eq $kind} {
+            break
         }
     }
-    if {![llength $longest]} {
-        break
-    }
-    dict incr repeaters [lindex $longest 0]
-}
-dict for {edge length} $edges {
-    puts [format "eco: edge %-20s %7.1f um, %d repeaters" $edge $length [dict get $repeaters $edge]]
+    set resistance [get_property [lindex [get_lib_pins $master/Y] 0] drive_resistance]
+    return [expr {($::eco_slew_budget / $resistance - $::eco_pin_load) / $::eco_wire_load}]
 }
 
-# Inverters spread evenly along an edge. Where the far end wants a polarity, one inverter fewer, or
-# one more while the budget allows, gives it.
-proc along {node x y count purpose {want -1}} {
+set inverter_reach [master_reach inv]
+set edge_reaches {}
+set repeaters {}
+dict for {edge length} $edges {
+    set driver [dict get $edge_drivers $edge]
+    set first [expr {$driver eq "nand2" ? [master_reach nand2] : [reach $driver]}]
+    set first [expr {min($length, max(0.0, $first - $group_pitch / 2))}]
+    dict set edge_reaches $edge $first
+    dict set repeaters $edge [expr {int(ceil(($length - $first) / $inverter_reach))}]
+    puts [format "eco: edge %-36s %7.1f um, first repeater at %6.1f um, %d repeaters" $edge $length $first \
+        [dict get $repeaters $edge]]
+}
+set planned_left [tcl::mathop::+ {*}[dict values $repeaters]]
+if {[llength $eco_claimed] + $logic_gates + $planned_left > $eco_gate_budget} {
+    error "eco: the plan needs [expr {$logic_gates + $planned_left}] gates, over the budget of $eco_gate_budget"
+}
+
+# Inverters along an edge: the first within its driver's reach of the source, and the others evenly
+# spaced from there, each within an inverter's reach of the one before. Where the far end wants a polarity, one more inverter gives it
+# while the budget allows. Otherwise the edge keeps its count, since one fewer would overload a
+# driver, and the OR gate takes the other polarity with a mux2.
+proc along {node x y edge purpose {want -1}} {
+    set count [dict get $::repeaters $edge]
+    set length [dict get $::edges $edge]
+    incr ::planned_left [expr {-$count}]
     lassign [lindex $node 2] sx sy
-    if {$want >= 0 && ([lindex $node 1] ^ ($count % 2)) != $want} {
-        if {$count > 0} {
-            incr count -1
-        } elseif {[llength $::eco_claimed] + $::logic_left + 1 <= $::eco_gate_budget} {
-            incr count
-        }
+    if {$want >= 0 && ([lindex $node 1] ^ ($count % 2)) != $want
+        && [llength $::eco_claimed] + $::logic_left + $::planned_left + $count + 1 <= $::eco_gate_budget} {
+        incr count
     }
+    set start [expr {$length > 0 ? [dict get $::edge_reaches $edge] / $length : 0.0}]
     for {set i 1} {$i <= $count} {incr i} {
-        set share [expr {double($i) / ($count + 1)}]
+        set share [expr {$start + (1.0 - $start) * ($i - 1) / $count}]
         set node [repeat $node [expr {$sx + ($x - $sx) * $share}] [expr {$sy + ($y - $sy) * $share}] "$purpose, repeater $i"]
     }
     return $node
@@ -409,7 +425,7 @@ foreach members $taps place $tap_places {
     set node {}
     foreach input $inputs {
         lassign $input source edge purpose
-        set arrived [along $source $tx $ty [dict get $repeaters $edge] $purpose $want]
+        set arrived [along $source $tx $ty $edge $purpose $want]
         if {[llength $node]} {
             set node [or_node $node $arrived $tx $ty "tap $k"]
         } else {
@@ -420,7 +436,7 @@ foreach members $taps place $tap_places {
     set trunk $node
     incr k
 }
-set saturated [along $trunk $status_x $status_y [dict get $repeaters "trunk status"] "trunk to STATUS"]
+set saturated [along $trunk $status_x $status_y "trunk status" "trunk to STATUS"]
 
 # The sticky bit. A read that is carried out loads the event, else the event or the bit:
 #   bit' = ~rst & (saturated | (bit & ~read_status))

@@ -440,13 +440,15 @@ proc pins_centre {nets} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Reach of a driver: the distance along x plus y over which the wire that it gains, routed about a
-# quarter longer, keeps its slew within the limit at the slow corner. Slew is about 1.15 times the
-# drive resistance times the load, so the limit of 0.5 ns allows about 430 fF.kohm, less what the
-# net's present load uses. 5 fF is kept for the pins, and routed wire has about 0.24 fF/um.
+# Reach of a driver: the distance along x plus y over which the wire that it gains keeps its slew
+# within the limit at the slow corner. Slew is about 1.15 times the drive resistance times the load,
+# so the limit of 0.5 ns allows about 430 fF.kohm, less what the net's present load uses. 10 fF is
+# kept for the pins, about one input of a spare gate. Routed wire of the respin's nets has 0.12 to
+# 0.24 fF/um, and 0.18 on average, so 0.24 fF/um for each um along x plus y covers a route about
+# a third longer.
 set eco_slew_budget 430.0
-set eco_pin_load 5.0
-set eco_wire_load 0.30
+set eco_pin_load 10.0
+set eco_wire_load 0.24
 
 proc drive_resistance {iterm} {
     set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
