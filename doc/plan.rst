@@ -257,3 +257,41 @@ held in a flop and copied at each pass-1 ``sof``. Change B ORs the eight banks' 
 NOR2, 4 inverters, 2 mux2, 2 scan flops and a tie cell are placed on a grid so that no cell is more
 than 150 um from one and so that they are at least 3% of all placed instances (about 170 groups with
 the taps counted).
+
+A metal-only change can add no buffer, so the spare gates themselves must carry a net across the
+block, and the 30 gates of a change have to cover its logic as well. We allow about a third of them,
+ten inverters, for a net along the whole long axis (3,400 um), so one inverter must drive about
+340 um. Routed wire of the respin's nets extracted at ss has 0.12 to 0.24 fF/um, 0.18 on average,
+and we plan with 0.24 fF/um for each um along x plus y, which covers a route a third longer than
+that distance. With 10 fF for the next gate's input, 340 um is about 90 fF. The kit's ss figures
+(1.60 V, 100 C) give the load at which each candidate reaches 0.5 ns of slew with 0.5 ns at its
+input, and so its reach:
+
+============  ==========  ==============  ==========  ============
+Cell          Input (fF)  Load at 0.5 ns  Reach (um)  Area (um2)
+============  ==========  ==============  ==========  ============
+inv_1         2.2         39 fF           120         3.75
+inv_2         4.5         68 fF           240         3.75
+inv_4         9.0         115 fF          440         6.26
+inv_8         17.6        208 fF          820         11.26
+nand2_1       2.3         30 fF           80          3.75
+nand2_4       8.7         105 fF          390         11.26
+nor2_1        2.4         15 fF           20          3.75
+nor2_4        8.7         46 fF           150         11.26
+mux2_1        1.8         35 fF           100         11.26
+mux2_4        2.3         108 fF          410         15.01
+sdfxtp_1      1.6         33 fF           100         26.28
+sdfxtp_4      1.6         110 fF          420         30.03
+============  ==========  ==============  ==========  ============
+
+The groups use drive 4 throughout (nand2_4, nor2_4, inv_4, mux2_4 and sdfxtp_4, with conb_1 as the
+tie). inv_4 reaches 440 um, so eight to ten of them cross the block, where inv_1 would need about
+30 and inv_2 about 15. inv_8 reaches twice as far, but its 17.6 fF input is more than half of what
+a base cell of drive 1 may drive (about 30 fF), and a change must often take its signal from such a
+cell, 50 to 90 um from the nearest group. The NOR2 stays weak even at drive 4, because of its
+stacked p-channel devices, so a change uses it where its output stays within its group or reaches
+the next inverter. A group grows from 124 um2 to 209 um2 of cells, which adds about 23,500 um2 over
+276 groups and raises the utilization of the routed block by about half a point (run 13).
+
+Timing repair after the spares would size each spare flop down to its one scan load, so the flops
+take their group's master again once the clock tree is built, and are kept from later repair.

@@ -14,14 +14,16 @@ set corner_rcx [dict create slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
     typical $rcx_dir/rules.openrcx.sky130A.nom.calibre]
 set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
-# spare cells
+# Spare cells. A metal-only change can add no buffer, so its gates are of drive 4: an inverter
+# repeats a net over about 340 um within 0.5 ns of slew at ss, and still loads a weak driver that
+# it takes a signal from with only 9 fF.
 set spare_prefix spare
 set spare_group {
-    nand2 sky130_fd_sc_hd__nand2_1 4
-    nor2 sky130_fd_sc_hd__nor2_1 4
-    inv sky130_fd_sc_hd__inv_1 4
-    mux2 sky130_fd_sc_hd__mux2_1 2
-    flop sky130_fd_sc_hd__sdfxtp_1 2
+    nand2 sky130_fd_sc_hd__nand2_4 4
+    nor2 sky130_fd_sc_hd__nor2_4 4
+    inv sky130_fd_sc_hd__inv_4 4
+    mux2 sky130_fd_sc_hd__mux2_4 2
+    flop sky130_fd_sc_hd__sdfxtp_4 2
     tie sky130_fd_sc_hd__conb_1 1
 }
 
@@ -34,7 +36,7 @@ set spare_reach 135.0
 set spare_share 0.036
 
 # width of a group's block of cells before it is legalized
-set spare_block_width 22.0
+set spare_block_width 26.0
 
 # Clock tree: a trunk from the clock mux to the middle of the core, halved three times along the
 # centre channel into eight slice taps, a tap for each bank and its memory, and leaf trees from the

@@ -27,6 +27,27 @@ puts "global route: overflow $overflow"
 # repair on the routes, then the new cells are placed and their nets routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The first repair after the spares sizes each spare flop down to its one scan load, but a change
+# needs its drive. The flops take their group's master again and are kept from repair, which the
+# clock tree no longer minds now that it is built.
+foreach {kind master_name count} $spare_group {
+    if {$kind eq "flop"} {
+        set flop_master [[ord::get_db] findMaster $master_name]
+    }
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {[regexp "^${spare_prefix}_\\d+_flop\\d*$" [$inst getName]]} {
+        if {[$inst getMaster] ne $flop_master} {
+            $inst swapMaster $flop_master
+            incr resized
+        }
+        $inst setDoNotTouch 1
+    }
+}
+puts "global route: $resized spare flops back to [$flop_master getName]"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
