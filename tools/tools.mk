@@ -119,7 +119,7 @@ $(STAMPS)/spares.sum: flow/spares.tcl $(ROUTE_INPUTS) $(FLOW)/5_placed.odb FORCE
 $(FLOW)/6_spares.odb: $(STAMPS)/spares.sum
 	$(call layout,spares)
 
-$(STAMPS)/cts.sum: flow/cts.tcl $(wildcard flow/clock_*.tcl) $(ROUTE_INPUTS) $(FLOW)/6_spares.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl $(filter-out flow/clock_balance%,$(wildcard flow/clock_*.tcl)) $(ROUTE_INPUTS) $(FLOW)/6_spares.odb FORCE
 	$(stamp)
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
