@@ -48,6 +48,21 @@ foreach inst [$block getInsts] {
 }
 puts "global route: $resized spare flops back to [$flop_master getName]"
 
+# The banks' saturation events are read only by a metal-only change, which takes them across the
+# block to the STATUS register. Their registers get the spare flops' drive and are kept at it.
+set events 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_bank_r\d_c\d\.saturated\$} [$inst getName]]} {
+        $inst swapMaster $flop_master
+        $inst setDoNotTouch 1
+        incr events
+    }
+}
+if {$events != 8} {
+    error "global route: $events saturation event registers, not one for each of the eight banks"
+}
+puts "global route: $events saturation event registers at [$flop_master getName]"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
