@@ -16,9 +16,9 @@ with the 0.5 ns limit back in the constraints shows the same on that layout (Cha
 Fix
 ---
 
-The constraints of both modes read the 0.5 ns limit from the shared file again (commit 77603e0),
+The constraints of both modes read the 0.5 ns limit from the shared file again (commit da3456b),
 so layout and sign-off hold the base and every change to the same limit. The spare groups keep
-their functions and counts but take gates of drive 4 (commit f6bd4cc): nand2_4, nor2_4, inv_4,
+their functions and counts but take gates of drive 4 (commit 464d521): nand2_4, nor2_4, inv_4,
 mux2_4 and sdfxtp_4, with conb_1 as the tie. The design plan derives the drive (Spare cells and
 the late changes). The first repair after the spares sized the spare flops down to their one scan
 load (282 to sdfxtp_1 and 254 to sdfxtp_2), so global routing now gives them their master back and
@@ -26,16 +26,16 @@ keeps them from later repair.
 
 With stronger inverters Change B's old repeater plan, which spread every gate left over evenly
 along the edges, used its whole budget and still left the event registers of drive 1 to drive long
-stubs. The plan now follows reach (commit 18be10d). Each edge's first inverter stands within its
+stubs. The plan now follows reach (commit 8706f09). Each edge's first inverter stands within its
 driver's reach of the source, which for a bank's event register means in the nearest group, and
 each further one within an inverter's reach of the one before. An inverter is added where the gate
 at the far end wants the other polarity, and never taken away. The script's wire estimate is
 0.24 fF/um along x plus y, from the 0.12 to 0.24 fF/um (0.18 on average) measured on the routed
 nets of run 9. The Change A script is unchanged apart from these shared estimates.
 
-The trial base was built by ``make layout`` at commit 18be10d and the three layouts of the respin
-by ``make eco`` on it. It is a trial, since the next base also changes the clock tree and the
-synthesis settings.
+The trial base was built by ``make layout`` from release 1.0's scripts (commit 13a45a0) with these
+three commits alone applied, and the three layouts of the respin by ``make eco`` on it. It is a
+trial, since base 1.1 also changes the clock tree and the synthesis settings.
 
 Before and after
 ----------------
