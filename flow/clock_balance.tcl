@@ -212,6 +212,38 @@ proc end_count {values low high} {
     return $count
 }
 
+# The free span of the row around each clock cell: a new master is tried only where it fits in it,
+# so that legalizing moves the cell within its own span and its new wires stay close to those that
+# judged it.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set core [$block getCoreArea]
+set span [dict create]
+dict for {y cells} $row_cells {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [lindex $cells $index 2]
+        if {![dict exists $parent $inst]} {
+            continue
+        }
+        set left [expr {$index > 0 ? [lindex $cells [expr {$index - 1}] 1] : [$core xMin]}]
+        set right [expr {$index < $count - 1 ? [lindex $cells [expr {$index + 1}] 0] : [$core xMax]}]
+        dict set span $inst [expr {$right - $left}]
+    }
+}
+
+proc fits {inst master} {
+    return [expr {[dict exists $::span $inst] && [$master getWidth] <= [dict get $::span $inst]}]
+}
+
 set measured [arrivals]
 lassign [ends $measured] low earliest high latest
 set skew [expr {$high - $low}]
@@ -274,7 +306,7 @@ for {set step 1} {$step <= $clock_balance_moves} {incr step} {
             foreach inst [lrange [lreverse $chain] 0 [expr {$clock_balance_levels - 1}]] {
                 set master [$inst getMaster]
                 foreach trial [neighbours $master [expr {$end eq "early" ? -1 : 1}] $wide] {
-                    if {[dict exists $held "$inst [$trial getName]"]} {
+                    if {[dict exists $held "$inst [$trial getName]"] || ![fits $inst $trial]} {
                         continue
                     }
                     set before [load_slews $inst]

@@ -86,7 +86,7 @@ set clock_balance_max_slew 0.35
 set clock_balance_route_rounds 4
 set clock_balance_route_args {}
 set clock_balance_pin_layers {li1 met1 met2}
-set clock_balance_max_move 3.0
+set clock_balance_max_move 10.0
 
 # Families that a balanced clock cell may take, each from its slowest master to its fastest: a
 # change takes the next master of its own family, or the one of the same drive in another family of
