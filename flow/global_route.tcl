@@ -63,6 +63,37 @@ if {$events != 8} {
 }
 puts "global route: $events saturation event registers at [$flop_master getName]"
 
+# Change A reads the next value of the MODE spare bit's copy, of each lane's full-scale step
+# register and of each lane's update register from their D nets, across up to 300 um of new wire. The cells that drive those nets get
+# drive 4, where their function has it, and are kept at it.
+set sources 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_input\.(spare_enable|full_scale_step\\\[\d\\\]|upd_valid\\\[\d\\\])\$} [$inst getName]]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "global route: no cell drives the D pin of [$inst getName]"
+    }
+    if {[regexp {^(.*_)\d+$} [[$driver getMaster] getName] -> stem]} {
+        set strong [[ord::get_db] findMaster ${stem}4]
+        if {$strong ne "NULL"} {
+            $driver swapMaster $strong
+        }
+    }
+    $driver setDoNotTouch 1
+    incr sources
+    puts "global route: [$inst getName] D driven by [$driver getName] ([[$driver getMaster] getName])"
+}
+if {$sources != 5} {
+    error "global route: $sources of the five registers whose next values Change A reads"
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
