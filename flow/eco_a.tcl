@@ -17,16 +17,15 @@ set skip [strong_tap [pin_net $spare_copy D]]
 # loads accept & lane_enable_now, both cleared by reset, so
 #   update' = update & ~(skip & step')
 # which is the update of the patched input stage. The gates stand beside the update register, and
-# the full-scale and skip nets are brought to them.
+# the full-scale and skip nets are brought to them, the skip net to lane 1 on from lane 0's gates,
+# so that its source drives one branch only.
 foreach lane {0 1} {
     set update [lindex $updates $lane]
     set step [eco_register "u_input.full_scale_step\[$lane\]"]
     set enable [pin_net $update D]
     set place [midpoint [driver_place $enable] [inst_centre $update]]
     set full_scale [eco_bring [strong_tap [pin_net $step D]] {*}$place "lane $lane full scale"]
-    if {$lane == 0} {
-        set skip [eco_bring $skip {*}$place "skip"]
-    }
+    set skip [eco_bring $skip {*}$place "lane $lane skip"]
 
     set keep [eco_new_net eco_a_keep_$lane]
     set nand [eco_claim nand2 {*}$place "lane $lane: not (skip and full scale)"]
