@@ -121,6 +121,19 @@ Clock gates (sky130_fd_sc_hd__sdlclkp, test enable tied to ``scan_en``) sit on t
 the segment statistics, the threshold registers, the configuration registers and the sweep datapath.
 Every gate whose registers are reset is open while the internal reset is asserted.
 
+The tree is balanced to 0.15 ns of skew at the registers at every corner. A trunk of inverters runs
+along the middle of the centre channel from a buffer beside the mux and is halved three times into
+eight slice taps, each bank has a tap of its own that also clocks both pins of its memory, and
+clock gates are copied beside their registers. The tree builder grows leaf trees from the gates and
+the taps. The branches are then evened out twice. During the tree stage they are brought within
+about 0.2 ns on trial global routes. After detailed routing the layout is balanced on its final
+wires in rounds: each round extracts the layout at ss, resizes clock cells one step at a time while
+the skew at the registers falls on those wires, and routes only the resized cells' nets again with
+the other wiring held. A balance made on trial routes leaves errors of the size of its own
+corrections (about 0.05 ns a branch), while one made on the final wires leaves only the error of
+the few nets that a round routes again. The balance is made at ss, where the tree is slowest; the
+branches scale alike enough that it holds at tt and ff (run 11).
+
 Reset
 -----
 
