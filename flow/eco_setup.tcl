@@ -44,6 +44,10 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -357,15 +361,23 @@ proc keeps_reach {group} {
     return 1
 }
 
-# the nearest free spare of a kind to a point in database units that keeps the reach
-proc nearest_spare {kind x y} {
+# The nearest free spare of a kind to a point in database units that keeps the reach. Given an
+# origin and a limit, only spares within the limit of the origin are taken while there are any.
+proc nearest_spare {kind x y {origin {}} {limit 0}} {
     set candidates {}
+    set near {}
     foreach inst [$::block getInsts] {
         if {[spare_kind $inst] ne $kind || ![is_free_spare $inst]} {
             continue
         }
         lassign [inst_centre $inst] cx cy
         lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
+        if {[llength $origin] && abs($cx - [lindex $origin 0]) + abs($cy - [lindex $origin 1]) <= $limit} {
+            lappend near [lindex $candidates end]
+        }
+    }
+    if {[llength $near]} {
+        set candidates $near
     }
     set chosen {}
     foreach candidate [lsort -real -index 0 $candidates] {
@@ -386,8 +398,8 @@ proc spare_group_of {inst} {
     return $group
 }
 
-proc eco_claim {kind x y purpose} {
-    lassign [nearest_spare $kind $x $y] distance inst
+proc eco_claim {kind x y purpose {origin {}} {limit 0}} {
+    lassign [nearest_spare $kind $x $y $origin $limit] distance inst
     set group [spare_group_of $inst]
     dict unset ::complete_groups $group
     lappend ::eco_claimed $inst
@@ -524,29 +536,36 @@ proc eco_bring {net x y purpose} {
         lappend targets [list [expr {$dx + ($x - $dx) * $share}] [expr {$dy + ($y - $dy) * $share}]]
     }
 
-    # Neighbours that would stand in one group do no work: a target whose nearest free inverter lies
-    # in the group of the one before, or beyond an inverter's reach, is passed over, and where the
-    # count comes out odd the last group gives a second inverter.
+    # Each inverter is taken within reach of the stage before it where one is free there, so that no
+    # stage drives further than it reaches. Neighbours that would stand in one group do no work: a
+    # target whose inverter lies in the group of the one before, or beyond an inverter's reach of
+    # its target, is passed over, and where the count comes out odd the last group gives a second
+    # inverter.
     set claimed {}
     set last {}
+    set origin [list $dx $dy]
+    set limit [to_dbu $source_reach]
     foreach target $targets {
-        lassign [nearest_spare inv {*}$target] distance inverter
+        lassign [nearest_spare inv {*}$target $origin $limit] distance inverter
         set group [spare_group_of $inverter]
         if {$group eq $last || [microns $distance] > $inverter_reach} {
             continue
         }
-        lappend claimed [inverter_stage net $target $purpose [expr {[llength $claimed] + 1}]]
+        set inverter [inverter_stage net $target $purpose [expr {[llength $claimed] + 1}] $origin $limit]
+        lappend claimed $inverter
         set last $group
+        set origin [inst_centre $inverter]
+        set limit [to_dbu $inverter_reach]
     }
     if {[llength $claimed] % 2} {
-        lappend claimed [inverter_stage net [lindex $targets end] $purpose [expr {[llength $claimed] + 1}]]
+        lappend claimed [inverter_stage net [lindex $targets end] $purpose [expr {[llength $claimed] + 1}] $origin $limit]
     }
     return $net
 }
 
-proc inverter_stage {net_name target purpose number} {
+proc inverter_stage {net_name target purpose number {origin {}} {limit 0}} {
     upvar $net_name net
-    set inverter [eco_claim inv {*}$target "$purpose, repeater $number"]
+    set inverter [eco_claim inv {*}$target "$purpose, repeater $number" $origin $limit]
     set out [eco_new_net "[$inverter getName]_y"]
     eco_connect $inverter A $net
     eco_connect $inverter Y $out
