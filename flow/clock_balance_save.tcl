@@ -39,6 +39,16 @@ set ::clock_tree_built 1
 set parasitics extracted
 source flow/load.tcl
 
+# A DEF holds the supply connections but not the rules that make them, which the fill stage needs
+# for its filler cells: they are those of the power grid stage.
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+
 check_placement -verbose
 detailed_route -check_only
 set drc [detailed_route_num_drvs]
