@@ -77,7 +77,7 @@ check-views-respin:
 	$(MAKE) check-views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin
 
 # pin map of the integration notes, from the routed DEF of the run that PIN_MAP_RUN names
-PIN_MAP_RUN ?= run 3 (commit 7ab2333)
+PIN_MAP_RUN ?= run 11 (commit b5496cb)
 
 pin-map: $(FLOW)/final/$(TOP).def
 	python3 flow/pin_map.py $< doc/pin_map.rst "$(PIN_MAP_RUN)"

@@ -4,8 +4,8 @@ Integration notes
 Pembroke-DSC is a flat hard block, placed four times on the detection ASIC, once per sensor tap.
 These notes give what the top level must provide and what it gets from the block. Port behaviour
 and registers are in the Pembroke-DSC interface specification, and the floorplan and its
-derivation are in the Pembroke-DSC design plan. Figures come from the routed base layout of run 7
-(commit e294921) unless a row says otherwise.
+derivation are in the Pembroke-DSC design plan. Figures come from the routed base layout of release
+1.1 (run 11, commit b5496cb) unless a row says otherwise.
 
 Placement and pins
 ------------------
@@ -65,22 +65,24 @@ neighbours' registers against the block's port registers.
 
 The tree is the block's own: a trunk along the centre channel from a buffer beside the clock mux,
 halved three times into eight slice taps, a tap for each bank that also clocks both pins of its
-memory, clock gates copied beside their registers, and leaf trees from the taps and gates. The
-figures below are from ``make clock-report`` on the base layout of run 7 (commit e294921), with
-extracted wires; the respin's metal changes move them by under 0.01 ns. The top should balance
-each copy's ``clk`` pin against the mean.
+memory, clock gates copied beside their registers, and leaf trees from the taps and gates, balanced
+at the end on the final routed wires. The figures below are from ``make clock-report`` on the base
+layout of run 11, with extracted wires; the respin's metal changes move them by under 0.01 ns. The
+top should balance each copy's ``clk`` pin against the mean.
 
 ==========  ==========================  ==========================  =========================
 Corner      Insertion to the registers  Skew at the registers (ns)  Memory clock pins (ns)
             (ns), mean and range
 ==========  ==========================  ==========================  =========================
-ss          4.05 (3.94 to 4.23)         0.284                       4.10 (4.06 to 4.14)
-tt          2.26 (2.20 to 2.38)         0.180                       2.29 (2.27 to 2.32)
-ff          1.53 (1.48 to 1.61)         0.135                       1.55 (1.54 to 1.57)
+ss          4.15 (4.09 to 4.20)         0.116                       4.12 (4.08 to 4.26)
+tt          2.32 (2.26 to 2.37)         0.102                       2.31 (2.27 to 2.38)
+ff          1.56 (1.52 to 1.60)         0.082                       1.55 (1.53 to 1.59)
 ==========  ==========================  ==========================  =========================
 
-Sign-off measures the mean arrival at the port registers as 3.89, 2.21 and 1.50 ns at ss, tt and
-ff. The skew at ss and tt is over the tree's own bound of 0.15 ns, which the block lists as open.
+Sign-off measures the mean arrival at the port registers as 3.94, 2.23 and 1.51 ns at ss, tt and
+ff, and the port registers within 0.092 ns of each other. The tree's bound of 0.15 ns at the
+registers is met at every corner in both modes. The memory clock pins are not part of that bound,
+and their spread of 0.18 ns at ss is covered by the memory paths' own slack.
 
 Port budgets
 ------------
@@ -107,22 +109,22 @@ Delays count from the mean clock arrival at the block's registers, which follows
 tree. The constraints assume a sky130_fd_sc_hd__buf_4 driving each input and 30 fF on each output.
 
 The timing views state the same ports as figures at the block's ``clk`` pin. Read back in OpenSTA
-with a propagated clock (``make check-views`` on the run-7 layout, commit e294921), their worst
+with a propagated clock (``make check-views`` on the run-11 layout, commit b5496cb), their worst
 figures over the ports are:
 
 ==========================  ========  ========  ========
 Figure (ns)                 ss        tt        ff
 ==========================  ========  ========  ========
-clock to output, latest     5.774     3.148     2.084
-clock to output, earliest   4.690     2.590     1.739
-input setup, largest        -0.886    -0.615    -0.482
-input hold, largest         3.122     1.743     1.193
+clock to output, latest     6.002     3.284     2.178
+clock to output, earliest   4.756     2.610     1.743
+input setup, largest        -1.596    -1.041    -0.736
+input hold, largest         3.163     1.755     1.197
 ==========================  ========  ========  ========
 
 The setup figures are negative and the hold figures large because the block's insertion delay
 comes before its port registers. At ss an input's new value may therefore reach the pin up to
-about 0.9 ns after the ``clk`` edge that captures it, and the previous value must be held for up to
-3.1 ns after that edge. A top whose neighbouring registers are clocked about as late as the
+about 1.6 ns after the ``clk`` edge that captures it, and the previous value must be held for up to
+3.2 ns after that edge. A top whose neighbouring registers are clocked about as late as the
 block's own port registers meets both. The views hold only the block's
 functional mode. Scan shift at the top is timed with the block's netlist, parasitics and shift
 constraints.
@@ -189,8 +191,8 @@ up to those ends.
 The top must join every strap with met5 at both of its ends, on the west and the east edge
 (``VPWR`` at y = 32.64 + 27.2 k um and ``VGND`` at y = 19.04 + 27.2 k um, k = 0 to 61, the ends at
 x = 4.6 and 3,394.8 um). Fed at those 248 points, the static drop inside the block is 0.42% on
-``VPWR`` (7.5 mV) and 0.41% on ``VGND`` at 110.6 mW on the workload at tt, with 6 mW taken for each
-memory (run 7). Each net draws about 61 mA, and each feed point carries 0.3 to 1.2 mA. Fed from the
+``VPWR`` (7.5 mV) and 0.41% on ``VGND`` at 110.2 mW on the workload at tt, with 6 mW taken for each
+memory (run 11). Each net draws about 61 mA, and each feed point carries 0.3 to 1.2 mA. Fed from the
 east ends alone the drop is 1.2%, but the via4 cuts beside the east memories go over their current
 limit (run 6), so both edges are required.
 
@@ -212,6 +214,12 @@ A: full-scale skip          ``MODE`` bit 2, a spare bit in the base, controls a 
 B: saturation flag          ``STATUS`` bit 4 (``SATURATED``), reading 0 in the base, is set
                             when any count saturates and cleared by a read
 ==========================  ==============================================================
+
+The base holds 276 spare groups, each of 4 nand2_4, 4 nor2_4, 4 inv_4, 2 mux2_4, 2 sdfxtp_4 and a
+conb_1 tie, placed so that every cell lies within 150 um of a group; they are 5.4% of the placed
+instances. Their drive lets a metal-only change repeat a net across the block within the block's
+0.5 ns slew limit. A further change can use the spares that the respin leaves free (Change A
+takes 12 and Change B 29 of them).
 
 The respin must keep the pins, the outline, the supply straps and the abstract of the base, and
 its timing views may differ only on the changed paths. Its views are built by ``make views-respin`` from

@@ -113,3 +113,6 @@ What failed or went unchecked
 - ``make eco-checks`` first failed its current-density step on every layout because the patched
   RTL that the supply current run reads had not been made. It passed after ``make eco-rtl``.
 - The whole sign-off and the equivalence jobs were not run on the trial layouts.
+
+On base 1.1 the banks' event registers take the spare flops' drive, and Change B and the respin
+then have no pin over 0.5 ns (run 14).
