@@ -131,10 +131,57 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 433,673
      - 85,712
      - 40,086
+   * - 11
+     - b5496cb
+     - base 1.1: clocks balanced on the final routes, filled GDS, whole sign-off
+     - +2.054 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 2
+     - 0 router, 0 deck, with density
+     - 463,323
+     - 86,795
+     - 41,169
+   * - 12
+     - 9057da0
+     - trial: synthesis at high effort and 1.20 derate, release 1.0 tree and spares; sign-off of
+       slack, electrical and power
+     - +2.100 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 8
+     - 0 router
+     - 439,807
+     - 86,728
+     - 41,102
+   * - 13
+     - 8706f09
+     - trial: spare gates of drive 4 on release 1.0's scripts, with the respin; sign-off of slack
+       and electrical
+     - +1.319 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - not read
+     - 0 router
+     - not read
+     - 86,269
+     - 40,643
+   * - 14
+     - b5496cb
+     - respin on base 1.1: Change A, Change B and the respin, whole sign-off of each
+     - +2.054 (sign-off)
+     - 0
+     - +0.085 to +0.087 (sign-off)
+     - not run (21, 56 and 79 nets routed)
+     - 0 router, 0 deck, with density
+     - 463,323
+     - 86,795
+     - 41,169
 
 Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
 ``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
-``r07_respin_base.rst``, ``r08_eco_a.rst``, ``r09_eco_b.rst`` and ``r10_respin.rst``.
+``r07_respin_base.rst``, ``r08_eco_a.rst``, ``r09_eco_b.rst``, ``r10_respin.rst``,
+``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst`` and ``r14_respin_11.rst``.
 Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
