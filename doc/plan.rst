@@ -308,3 +308,8 @@ the next inverter. A group grows from 124 um2 to 209 um2 of cells, which adds ab
 
 Timing repair after the spares would size each spare flop down to its one scan load, so the flops
 take their group's master again once the clock tree is built, and are kept from later repair.
+The cells whose outputs a change takes across the block get the same drive in the base: the banks'
+``saturated`` registers, which Change B reads, and the cells that drive the D pins of the ``MODE``
+spare bit's copy and of each lane's full-scale step and update registers, which Change A reads. At
+drive 1 they reach only about 100 um, less than the distance to a free spare inverter in the
+crowded centre channel (runs 13 and 14).
