@@ -103,6 +103,20 @@ on ``u_thresh.mean[2]`` into ``u_thresh.mean_square[19]``, with 443,587 um2 of c
 utilization and 214 global route overflows, so the gain comes from the derate more than from the
 effort.
 
+Base 1.1
+--------
+
+Base 1.1 (run 11) has these settings, the spare gates of run 13 and the clock tree balanced on its
+final routes. Its whole sign-off gives +2.054 ns of setup slack at ss, and the worst path is still a
+column merge's add, now in column 1 (``build/signoff/pembroke_dsc/timing/func/ss_100C_1v60/setup.rpt``)::
+
+    4.0824 ^ u_bank_r0_c1.read_word[0]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_2)
+   13.8067 v u_merge_c1.bin_lo[14]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+    2.0544   slack (MET)
+
+with the capture clock at 3.660 ns, 0.189 ns of pessimism removed and 9.725 ns of data, against
+4.166, 3.712, 0.195 and 11.068 ns for the worst path of run 7.
+
 Not checked
 -----------
 
