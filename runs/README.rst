@@ -215,3 +215,26 @@ equivalence             EQUIVALENT for Change A, Change B and the respin
 own checks              pass on every layout but the clock report (skew 0.284 and 0.277 ns
                         at ss against 0.15 ns), which is listed in ``signoff/pending``
 ======================  ==================================================================
+
+Release 1.1 run
+---------------
+
+Release 1.1 was built from a clean checkout of commit 7156716 with an empty build folder by
+``make signoff RELEASE=1``, after the whole sign-off of each layout with ``--record`` (runs 11 and
+14). It rebuilt the base with the same DEF, byte for byte, as the recorded runs, then the views,
+the project's checks, the three respin layouts with their XOR, views and checks, the sign-off runs
+and the equivalence jobs. Nothing had to be repeated.
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base, ``--release``     SIGNOFF PASS, 30 checks, the record check within its bars of run 11
+respin, ``--release``   SIGNOFF PASS, 31 checks, the record check within its bars of run 14
+Change A, Change B      SIGNOFF PASS each, 31 checks, their record checks passing too
+XOR through li1         clean for Change A, Change B and the respin
+equivalence             EQUIVALENT for Change A, Change B and the respin
+own checks              pass on every layout: scan shift, four-state reset, spares, clock
+                        report (skew 0.116 ns at ss on the base) and current density
+views                   written and read back for the base and the respin
+make signoff            "every step passed", in 104 minutes on 15 cores
+======================  ==================================================================
