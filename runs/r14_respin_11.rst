@@ -41,21 +41,21 @@ The script figures come from each script's own extraction before and after its c
 ss, hold at ff). The slews of the changed nets were read from the timer on each final layout,
 extracted with each corner's rules: the worst pin on any net that the change routed.
 
-==============================================  ==============  ==============  ==============
-Figure                                          Change A        Change B        Respin
-==============================================  ==============  ==============  ==============
-block setup / hold before (script)              +2.016 / +0.107 +2.016 / +0.107 +2.016 / +0.104
-block setup / hold after (script)               +2.016 / +0.104 +2.016 / +0.106 +2.016 / +0.102
-watched register, setup at ss, before / after   +5.697 / +4.471 +6.692 / +6.003 +6.693 / +5.922
-                                                (upd_valid[0])  (local_capture  (local_capture
-                                                                [4])            [4])
-new STATUS bit, setup / hold                    none            +6.548 / +0.374 +6.493 / +0.450
-worst slew on changed nets, ss                  0.383 ns        0.420 ns        0.432 ns
-worst slew on changed nets, tt                  0.226 ns        0.243 ns        0.251 ns
-worst slew on changed nets, ff                  0.152 ns        0.170 ns        0.176 ns
-pins over 0.5 ns at ss, tt, ff (sign-off)       0, 0, 0         0, 0, 0         0, 0, 0
-setup / hold slack, func (sign-off)             +2.054 / +0.087 +2.054 / +0.086 +2.054 / +0.085
-==============================================  ==============  ==============  ==============
+==============================================  ================  ================  ================
+Figure                                          Change A          Change B          Respin
+==============================================  ================  ================  ================
+block setup / hold before (script)              +2.016 / +0.107   +2.016 / +0.107   +2.016 / +0.104
+block setup / hold after (script)               +2.016 / +0.104   +2.016 / +0.106   +2.016 / +0.102
+watched register, setup at ss, before / after   +5.697 / +4.471   +6.692 / +6.003   +6.693 / +5.922
+                                                (upd_valid[0])    (local_capture    (local_capture
+                                                                  [4])              [4])
+new STATUS bit, setup / hold                    none              +6.548 / +0.374   +6.493 / +0.450
+worst slew on changed nets, ss                  0.383 ns          0.420 ns          0.432 ns
+worst slew on changed nets, tt                  0.226 ns          0.243 ns          0.251 ns
+worst slew on changed nets, ff                  0.152 ns          0.170 ns          0.176 ns
+pins over 0.5 ns at ss, tt, ff (sign-off)       0, 0, 0           0, 0, 0           0, 0, 0
+setup / hold slack, func (sign-off)             +2.054 / +0.087   +2.054 / +0.086   +2.054 / +0.085
+==============================================  ================  ================  ================
 
 In release 1.0 Change B's worst pin was at 1.048 ns at ss, 0.690 ns at tt and 0.472 ns at ff (run
 13), so sign-off then held the cells only to their own 1.5 ns.
