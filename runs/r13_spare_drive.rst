@@ -88,9 +88,9 @@ and the respin (33 layers, none differ). ``make eco-checks`` gives on each layou
 ==========  ==========  ==========  ==================================  ===============  ==========
 Layout      scan shift  four-state  spares (complete, farthest, share)  current density  clock
 ==========  ==========  ==========  ==================================  ===============  ==========
-Change A    pass        pass        275, 131.5 um, 5.43%               pass, 0.957      fail
-Change B    pass        pass        257, 134.5 um, 5.40%               pass, 0.957      fail
-respin      pass        pass        256, 134.5 um, 5.39%               pass, 0.957      fail
+Change A    pass        pass        275, 131.5 um, 5.43%                pass, 0.957      fail
+Change B    pass        pass        257, 134.5 um, 5.40%                pass, 0.957      fail
+respin      pass        pass        256, 134.5 um, 5.39%                pass, 0.957      fail
 ==========  ==========  ==========  ==================================  ===============  ==========
 
 The current density figure is the worst ratio to the limit, via4 of ``VGND`` as on release 1.0.
