@@ -3,8 +3,29 @@
 
 TOP := pembroke_dsc
 SWEEP_WIDTH ?= 8
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW := build/flow
+
+# Grades of the block: the 78 MHz base by default, and with GRADE=100 the 100 MHz grade, which the
+# same scripts build from its own design file, constraints and build folder. The grade's RTL is a
+# copy of rtl/ with the patches of grade100/ applied, so that rtl/ stays as released.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN := design.json
+BUILD := build
+CONSTRAINTS := constraints
+CONFIG := $(TOP)
+PERIOD_NS := 12.82
+else
+DESIGN := design_$(GRADE).json
+BUILD := build/g$(GRADE)
+CONSTRAINTS := constraints/grade$(GRADE)
+CONFIG := $(TOP)_$(GRADE)
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+endif
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FLOW := $(BUILD)/flow
+export FLOW_BUILD := $(FLOW)
+export FLOW_CONSTRAINTS := $(CONSTRAINTS)
+export FLOW_GRADE := $(GRADE)
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
 .PHONY: spares cts global-route route balance fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
@@ -26,7 +47,7 @@ ci: model-test bench-signoff place check-constraints check-floorplan early equiv
 
 # The project's own checks run on the final layout, or on an earlier stage named on the command
 # line. A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_NETLIST ?= $(FLOW)/final/$(TOP).v
 CHECK_DEF ?= $(FLOW)/final/$(TOP).def
 CHECK_ODB ?= $(FLOW)/final/$(TOP).odb
@@ -38,6 +59,28 @@ CHECK_CHAINS ?= $(FLOW)/scan_chains_spares.txt
 ECO := build/eco
 ECO_VARIANTS := a b respin
 eco_rtl_files = $(patsubst rtl/%,$(ECO)/rtl_$(1)/%,$(RTL_FILES))
+
+# The grade's RTL: a copy of rtl/ with each patch of its folder applied exactly, without fuzz
+GRADE_PATCHES := $(sort $(wildcard grade$(GRADE)/*.patch))
+
+ifneq ($(GRADE),)
+$(BUILD)/rtl.stamp: $(GRADE_PATCHES) $(wildcard rtl/*.sv)
+	@rm -rf $(BUILD)/rtl $(BUILD)/patching && mkdir -p $(BUILD)/patching
+	@cp -r rtl $(BUILD)/patching/rtl
+	@for change in $(GRADE_PATCHES); do \
+	    echo "grade $(GRADE) rtl: patch -p1 < $$change"; \
+	    patch --no-backup-if-mismatch --fuzz=0 --quiet -p1 -d $(BUILD)/patching < $$change || exit 1; \
+	done
+	@mv $(BUILD)/patching/rtl $(BUILD)/rtl && rm -rf $(BUILD)/patching
+	@touch $@
+
+$(filter $(BUILD)/rtl/%,$(RTL_FILES)): $(BUILD)/rtl.stamp ;
+
+# The grade drops in for the base: its clock insertion stays within 0.15 ns of base 1.1's mean at
+# each corner (run 11), and the macros' clock pins count in its skew.
+CLOCK_REFERENCE := slow=4.147,typical=2.321,fast=1.564
+export CLOCK_MACROS_BALANCED := 1
+endif
 
 include tools/tools.mk
 include tools/eco_synth.mk
@@ -71,7 +114,7 @@ views-respin:
 
 # The views read back: LEF against the DEF, each timing view in the timer, each SPEF on the netlist.
 check-views: $(VIEW_FILES)
-	python3 checks/views.py $(VIEWS) $(VIEW_LAYOUT) $(SRAM_LIB) $(VIEWS)/check/views.txt
+	VIEW_PERIOD=$(PERIOD_NS) python3 checks/views.py $(VIEWS) $(VIEW_LAYOUT) $(SRAM_LIB) $(VIEWS)/check/views.txt
 
 check-views-respin:
 	$(MAKE) check-views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin
@@ -148,7 +191,7 @@ clean-flow:
 # Current density of the supply grid against the technology LEF's DC limits, from the segment
 # currents of sign-off's drop analysis of the final layout
 CURRENT_IR := $(CHECKS)/ir
-CURRENT_CONFIG ?= signoff/$(TOP).toml
+CURRENT_CONFIG ?= signoff/$(CONFIG).toml
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 
 check-current: $(CHECK_DEF) $(SRAM_LEF) $(SIGNOFF_SRAM_LIB)

@@ -47,7 +47,7 @@ if {$routed} {
     set wires "wires estimated from placement"
 }
 
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Late arrivals at the rising edge, with the constraints' derates, at flip-flops and at the macros'
@@ -101,6 +101,31 @@ if {[llength $macro_pins]} {
     lappend lines [format "  macros      %5d pins  insertion %.3f to %.3f ns, mean %.3f  skew %.3f ns, %+.3f ns from the registers' mean" \
         [llength $macro_pins] $macro_low $macro_high $macro_mean [expr {$macro_high - $macro_low}] [expr {$macro_mean - $mean}]]
 }
+# The faster grade balances the macros' clock pins with the registers, and must keep the base's
+# insertion so that the top takes either grade. CLOCK_REFERENCE gives the base's mean insertion at
+# the registers in mode func, as corner=ns pairs.
+set balance_macros [expr {[info exists ::env(CLOCK_MACROS_BALANCED)] && $::env(CLOCK_MACROS_BALANCED) eq "1"}]
+if {$balance_macros && [llength $registers] && [llength $macro_pins]} {
+    lassign [spread [concat $registers $macro_pins]] all_low all_mean all_high
+    set all_skew [expr {$all_high - $all_low}]
+    lappend lines [format "  both        %5d pins  skew %.3f ns" [expr {[llength $registers] + [llength $macro_pins]}] $all_skew]
+    if {$all_skew > $clock_max_skew} {
+        lappend faults [format "skew at the registers and macros %.3f ns over the bound of %.3f ns" $all_skew $clock_max_skew]
+    }
+}
+set insertion_tolerance 0.15
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne "" && $mode eq "func" && [llength $registers]} {
+    set reference [dict create {*}[string map {= " " , " "} $::env(CLOCK_REFERENCE)]]
+    if {![dict exists $reference $corner]} {
+        lappend faults "no reference insertion for corner $corner"
+    } else {
+        set delta [expr {$mean - [dict get $reference $corner]}]
+        lappend lines [format "  reference   mean %.3f ns, this layout %+.3f ns from it" [dict get $reference $corner] $delta]
+        if {abs($delta) > $insertion_tolerance} {
+            lappend faults [format "mean insertion %.3f ns is %+.3f ns from the reference, over %.2f ns" $mean $delta $insertion_tolerance]
+        }
+    }
+}
 if {[llength $unclocked]} {
     lappend faults "[llength $unclocked] clock pins reached by no clock, first [lindex $unclocked 0]"
 }
@@ -110,6 +135,9 @@ if {[llength $faults]} {
     }
 } else {
     lappend lines [format "PASS %s %s: skew at the registers within %.3f ns" $mode $corner $clock_max_skew]
+    if {[info exists delta]} {
+        lappend lines [format "PASS %s %s: mean insertion within %.2f ns of the reference" $mode $corner $insertion_tolerance]
+    }
 }
 
 set report [open $checks_dir/clock_$::env(CLOCK_RUN).txt w]

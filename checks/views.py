@@ -16,7 +16,7 @@ CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 CELL_LIBS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYER = "met5"
-PERIOD = 12.82
+PERIOD = float(os.environ.get("VIEW_PERIOD", "12.82"))
 
 # supply pins of the cells (with their wells) and of the macro
 POWER_PINS = ("VPWR", "VPB", "vccd1")

@@ -7,7 +7,8 @@ link_design view_harness
 
 # The views carry the tree's insertion delay as clock-tree arcs, which the timer adds only to a
 # propagated clock.
-create_clock -name clk -period 12.82 [get_ports clk]
+set period [expr {[info exists ::env(VIEW_PERIOD)] ? $::env(VIEW_PERIOD) : 12.82}]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]

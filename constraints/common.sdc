@@ -1,7 +1,11 @@
 # Clocks, electrical limits and derates of pembroke_dsc, common to every mode
 
-# clk
-create_clock -name clk -period 12.82 [get_ports clk]
+# clk: 12.82 ns (78 MHz). The constraints of a faster grade set clk_period_ns and then source
+# these, so that every other line stays the same for both grades.
+if {![info exists clk_period_ns]} {
+    set clk_period_ns 12.82
+}
+create_clock -name clk -period $clk_period_ns [get_ports clk]
 set_clock_uncertainty -setup 0.38 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

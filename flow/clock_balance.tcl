@@ -30,7 +30,7 @@ dict for {layer ohms} $via_resistance {
 extract_parasitics -ext_model_file [dict get $corner_rcx slow]
 write_spef $round_dir/spef/slow.spef
 read_spef $round_dir/spef/slow.spef
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 proc output_iterm {inst} {

@@ -4,7 +4,8 @@ set top pembroke_dsc
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set threads 8
 set netlist $build_dir/synth/$top.v
-set flow_sdc constraints/flow.sdc
+set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+set flow_sdc $constraints_dir/flow.sdc
 
 # libraries
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -120,3 +121,8 @@ set scan_column_width 40.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.65
+
+# A faster grade changes some of these settings in a file of its own.
+if {[info exists ::env(FLOW_GRADE)] && [file exists flow/config_grade$::env(FLOW_GRADE).tcl]} {
+    source flow/config_grade$::env(FLOW_GRADE).tcl
+}

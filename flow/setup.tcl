@@ -20,7 +20,7 @@ if {[info exists start_stage]} {
     link_design $top
 }
 if {[info exists mode]} {
-    read_sdc constraints/$mode.sdc
+    read_sdc $constraints_dir/$mode.sdc
 } else {
     read_sdc $flow_sdc
 }

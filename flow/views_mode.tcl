@@ -16,6 +16,6 @@ read_db $layout_dir/$top.odb
 read_spef $views_dir/${top}_tt_025C_1v80.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -map_hpins $views_dir/${top}_$mode.sdc

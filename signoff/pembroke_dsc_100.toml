@@ -1,0 +1,179 @@
+include = "signoff/pembroke_dsc_100.limits.toml"
+name = "pembroke_dsc-100"
+design = "design_100.json"
+
+[files]
+synth = "build/g100/flow/synth/pembroke_dsc.v"
+def = "build/g100/flow/final/pembroke_dsc.def"
+gds = "build/g100/flow/final/pembroke_dsc.gds"
+
+# The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
+# which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
+# a copy of its view whose 0.04 ns slew limit on addr0, addr1 and wmask0, which no kit cell meets at
+# the slow corner, is raised to 0.5 ns, the view's limit on its other inputs.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/g100/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/g100/flow/lib/signoff/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade100/shift.sdc"]
+
+# scan is stitched in the layout; functional mode holds the shift enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# A drop-in for the 78 MHz grade: the top is built against base 1.1's ports, pins and outline, so
+# this layout keeps them as they are in the base's routed layout.
+[frozen]
+start = "build/flow/final/pembroke_dsc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 100 MHz grade drops into the site of the 78 MHz grade at the chip top"
+
+# The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
+# run on the block itself.
+[decks]
+density = true
+
+# The top can reach the met5 straps only at the block's west and east edges, since sky130 has no
+# layer above met5. Each strap is fed at both ends, 0.8 um in from its end: VPWR straps lie at
+# y = 32.64 + 27.2 k um and VGND straps at y = 19.04 + 27.2 k um (k = 0 to 61), from x = 4.6 to
+# 3394.8 um.
+[power.sources]
+VPWR = [
+    ["met5", 5.4, 32.64], ["met5", 3394.0, 32.64],
+    ["met5", 5.4, 59.84], ["met5", 3394.0, 59.84],
+    ["met5", 5.4, 87.04], ["met5", 3394.0, 87.04],
+    ["met5", 5.4, 114.24], ["met5", 3394.0, 114.24],
+    ["met5", 5.4, 141.44], ["met5", 3394.0, 141.44],
+    ["met5", 5.4, 168.64], ["met5", 3394.0, 168.64],
+    ["met5", 5.4, 195.84], ["met5", 3394.0, 195.84],
+    ["met5", 5.4, 223.04], ["met5", 3394.0, 223.04],
+    ["met5", 5.4, 250.24], ["met5", 3394.0, 250.24],
+    ["met5", 5.4, 277.44], ["met5", 3394.0, 277.44],
+    ["met5", 5.4, 304.64], ["met5", 3394.0, 304.64],
+    ["met5", 5.4, 331.84], ["met5", 3394.0, 331.84],
+    ["met5", 5.4, 359.04], ["met5", 3394.0, 359.04],
+    ["met5", 5.4, 386.24], ["met5", 3394.0, 386.24],
+    ["met5", 5.4, 413.44], ["met5", 3394.0, 413.44],
+    ["met5", 5.4, 440.64], ["met5", 3394.0, 440.64],
+    ["met5", 5.4, 467.84], ["met5", 3394.0, 467.84],
+    ["met5", 5.4, 495.04], ["met5", 3394.0, 495.04],
+    ["met5", 5.4, 522.24], ["met5", 3394.0, 522.24],
+    ["met5", 5.4, 549.44], ["met5", 3394.0, 549.44],
+    ["met5", 5.4, 576.64], ["met5", 3394.0, 576.64],
+    ["met5", 5.4, 603.84], ["met5", 3394.0, 603.84],
+    ["met5", 5.4, 631.04], ["met5", 3394.0, 631.04],
+    ["met5", 5.4, 658.24], ["met5", 3394.0, 658.24],
+    ["met5", 5.4, 685.44], ["met5", 3394.0, 685.44],
+    ["met5", 5.4, 712.64], ["met5", 3394.0, 712.64],
+    ["met5", 5.4, 739.84], ["met5", 3394.0, 739.84],
+    ["met5", 5.4, 767.04], ["met5", 3394.0, 767.04],
+    ["met5", 5.4, 794.24], ["met5", 3394.0, 794.24],
+    ["met5", 5.4, 821.44], ["met5", 3394.0, 821.44],
+    ["met5", 5.4, 848.64], ["met5", 3394.0, 848.64],
+    ["met5", 5.4, 875.84], ["met5", 3394.0, 875.84],
+    ["met5", 5.4, 903.04], ["met5", 3394.0, 903.04],
+    ["met5", 5.4, 930.24], ["met5", 3394.0, 930.24],
+    ["met5", 5.4, 957.44], ["met5", 3394.0, 957.44],
+    ["met5", 5.4, 984.64], ["met5", 3394.0, 984.64],
+    ["met5", 5.4, 1011.84], ["met5", 3394.0, 1011.84],
+    ["met5", 5.4, 1039.04], ["met5", 3394.0, 1039.04],
+    ["met5", 5.4, 1066.24], ["met5", 3394.0, 1066.24],
+    ["met5", 5.4, 1093.44], ["met5", 3394.0, 1093.44],
+    ["met5", 5.4, 1120.64], ["met5", 3394.0, 1120.64],
+    ["met5", 5.4, 1147.84], ["met5", 3394.0, 1147.84],
+    ["met5", 5.4, 1175.04], ["met5", 3394.0, 1175.04],
+    ["met5", 5.4, 1202.24], ["met5", 3394.0, 1202.24],
+    ["met5", 5.4, 1229.44], ["met5", 3394.0, 1229.44],
+    ["met5", 5.4, 1256.64], ["met5", 3394.0, 1256.64],
+    ["met5", 5.4, 1283.84], ["met5", 3394.0, 1283.84],
+    ["met5", 5.4, 1311.04], ["met5", 3394.0, 1311.04],
+    ["met5", 5.4, 1338.24], ["met5", 3394.0, 1338.24],
+    ["met5", 5.4, 1365.44], ["met5", 3394.0, 1365.44],
+    ["met5", 5.4, 1392.64], ["met5", 3394.0, 1392.64],
+    ["met5", 5.4, 1419.84], ["met5", 3394.0, 1419.84],
+    ["met5", 5.4, 1447.04], ["met5", 3394.0, 1447.04],
+    ["met5", 5.4, 1474.24], ["met5", 3394.0, 1474.24],
+    ["met5", 5.4, 1501.44], ["met5", 3394.0, 1501.44],
+    ["met5", 5.4, 1528.64], ["met5", 3394.0, 1528.64],
+    ["met5", 5.4, 1555.84], ["met5", 3394.0, 1555.84],
+    ["met5", 5.4, 1583.04], ["met5", 3394.0, 1583.04],
+    ["met5", 5.4, 1610.24], ["met5", 3394.0, 1610.24],
+    ["met5", 5.4, 1637.44], ["met5", 3394.0, 1637.44],
+    ["met5", 5.4, 1664.64], ["met5", 3394.0, 1664.64],
+    ["met5", 5.4, 1691.84], ["met5", 3394.0, 1691.84],
+]
+VGND = [
+    ["met5", 5.4, 19.04], ["met5", 3394.0, 19.04],
+    ["met5", 5.4, 46.24], ["met5", 3394.0, 46.24],
+    ["met5", 5.4, 73.44], ["met5", 3394.0, 73.44],
+    ["met5", 5.4, 100.64], ["met5", 3394.0, 100.64],
+    ["met5", 5.4, 127.84], ["met5", 3394.0, 127.84],
+    ["met5", 5.4, 155.04], ["met5", 3394.0, 155.04],
+    ["met5", 5.4, 182.24], ["met5", 3394.0, 182.24],
+    ["met5", 5.4, 209.44], ["met5", 3394.0, 209.44],
+    ["met5", 5.4, 236.64], ["met5", 3394.0, 236.64],
+    ["met5", 5.4, 263.84], ["met5", 3394.0, 263.84],
+    ["met5", 5.4, 291.04], ["met5", 3394.0, 291.04],
+    ["met5", 5.4, 318.24], ["met5", 3394.0, 318.24],
+    ["met5", 5.4, 345.44], ["met5", 3394.0, 345.44],
+    ["met5", 5.4, 372.64], ["met5", 3394.0, 372.64],
+    ["met5", 5.4, 399.84], ["met5", 3394.0, 399.84],
+    ["met5", 5.4, 427.04], ["met5", 3394.0, 427.04],
+    ["met5", 5.4, 454.24], ["met5", 3394.0, 454.24],
+    ["met5", 5.4, 481.44], ["met5", 3394.0, 481.44],
+    ["met5", 5.4, 508.64], ["met5", 3394.0, 508.64],
+    ["met5", 5.4, 535.84], ["met5", 3394.0, 535.84],
+    ["met5", 5.4, 563.04], ["met5", 3394.0, 563.04],
+    ["met5", 5.4, 590.24], ["met5", 3394.0, 590.24],
+    ["met5", 5.4, 617.44], ["met5", 3394.0, 617.44],
+    ["met5", 5.4, 644.64], ["met5", 3394.0, 644.64],
+    ["met5", 5.4, 671.84], ["met5", 3394.0, 671.84],
+    ["met5", 5.4, 699.04], ["met5", 3394.0, 699.04],
+    ["met5", 5.4, 726.24], ["met5", 3394.0, 726.24],
+    ["met5", 5.4, 753.44], ["met5", 3394.0, 753.44],
+    ["met5", 5.4, 780.64], ["met5", 3394.0, 780.64],
+    ["met5", 5.4, 807.84], ["met5", 3394.0, 807.84],
+    ["met5", 5.4, 835.04], ["met5", 3394.0, 835.04],
+    ["met5", 5.4, 862.24], ["met5", 3394.0, 862.24],
+    ["met5", 5.4, 889.44], ["met5", 3394.0, 889.44],
+    ["met5", 5.4, 916.64], ["met5", 3394.0, 916.64],
+    ["met5", 5.4, 943.84], ["met5", 3394.0, 943.84],
+    ["met5", 5.4, 971.04], ["met5", 3394.0, 971.04],
+    ["met5", 5.4, 998.24], ["met5", 3394.0, 998.24],
+    ["met5", 5.4, 1025.44], ["met5", 3394.0, 1025.44],
+    ["met5", 5.4, 1052.64], ["met5", 3394.0, 1052.64],
+    ["met5", 5.4, 1079.84], ["met5", 3394.0, 1079.84],
+    ["met5", 5.4, 1107.04], ["met5", 3394.0, 1107.04],
+    ["met5", 5.4, 1134.24], ["met5", 3394.0, 1134.24],
+    ["met5", 5.4, 1161.44], ["met5", 3394.0, 1161.44],
+    ["met5", 5.4, 1188.64], ["met5", 3394.0, 1188.64],
+    ["met5", 5.4, 1215.84], ["met5", 3394.0, 1215.84],
+    ["met5", 5.4, 1243.04], ["met5", 3394.0, 1243.04],
+    ["met5", 5.4, 1270.24], ["met5", 3394.0, 1270.24],
+    ["met5", 5.4, 1297.44], ["met5", 3394.0, 1297.44],
+    ["met5", 5.4, 1324.64], ["met5", 3394.0, 1324.64],
+    ["met5", 5.4, 1351.84], ["met5", 3394.0, 1351.84],
+    ["met5", 5.4, 1379.04], ["met5", 3394.0, 1379.04],
+    ["met5", 5.4, 1406.24], ["met5", 3394.0, 1406.24],
+    ["met5", 5.4, 1433.44], ["met5", 3394.0, 1433.44],
+    ["met5", 5.4, 1460.64], ["met5", 3394.0, 1460.64],
+    ["met5", 5.4, 1487.84], ["met5", 3394.0, 1487.84],
+    ["met5", 5.4, 1515.04], ["met5", 3394.0, 1515.04],
+    ["met5", 5.4, 1542.24], ["met5", 3394.0, 1542.24],
+    ["met5", 5.4, 1569.44], ["met5", 3394.0, 1569.44],
+    ["met5", 5.4, 1596.64], ["met5", 3394.0, 1596.64],
+    ["met5", 5.4, 1623.84], ["met5", 3394.0, 1623.84],
+    ["met5", 5.4, 1651.04], ["met5", 3394.0, 1651.04],
+    ["met5", 5.4, 1678.24], ["met5", 3394.0, 1678.24],
+]
