@@ -24,7 +24,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top -parameter SWEEP_WIDTH=$sweep_width {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Synthesis builds at a late derate of 1.20, 15% over the constraints' 1.05, and reports at theirs.
 # Without that margin the sweep's column merges came out as ripple adders that met the clock only

@@ -56,8 +56,9 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-FLOW_SDC := constraints/flow.sdc
-FLOW_INPUTS := flow/config.tcl flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(SRAM_LIB) $(SRAM_LEF)
+FLOW_SDC := $(CONSTRAINTS)/flow.sdc
+FLOW_INPUTS := flow/config.tcl $(wildcard flow/config_grade*.tcl) flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(FLOW_SDC) \
+    $(SRAM_LIB) $(SRAM_LEF)
 
 # synthesis, and the cell counts at sweep widths 8 and 4
 $(STAMPS)/synth.sum: STAMP_WORDS = SWEEP_WIDTH=$(SWEEP_WIDTH)
@@ -191,7 +192,7 @@ $(FLOW)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW)/final
 # set (make views-respin). Each corner's timing view and parasitics, and each mode's constraints,
 # are written in a session of their own.
 VIEW_LAYOUT ?= $(FLOW)/final
-VIEWS ?= build/views
+VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
@@ -203,17 +204,16 @@ VIEW_ENV := VIEW_LAYOUT=$(VIEW_LAYOUT) VIEWS=$(VIEWS)
 # line taken out. The model would otherwise count the west drivers into each arc from a port.
 VIEW_SDC := $(VIEWS)/work/func_no_drivers.sdc
 
-$(VIEW_SDC): constraints/func.sdc constraints/common.sdc
+$(VIEW_SDC): flow/sdc_inline.py $(CONSTRAINTS)/func.sdc constraints/func.sdc constraints/common.sdc
 	@mkdir -p $(@D)
-	sed -e '\|^source constraints/common.sdc|{r constraints/common.sdc' -e 'd;}' constraints/func.sdc \
-	    | sed '/set_driving_cell/d' > $@
+	python3 flow/sdc_inline.py $(CONSTRAINTS)/func.sdc | sed '/set_driving_cell/d' > $@
 	@if grep -n 'set_driving_cell\|^source constraints/' $@; then echo "VIEWS FAIL: $@ still drives or sources"; rm $@; exit 1; fi
 
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(ROUTE_INPUTS) $(VIEW_SDC) $(VIEW_LAYOUT)/$(TOP).odb
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(VIEW_ENV) $(LAYPNR) flow/views.tcl > $(VIEW_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.sdc: flow/views_mode.tcl $(ROUTE_INPUTS) constraints/common.sdc constraints/%.sdc $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+$(VIEWS)/$(TOP)_%.sdc: flow/views_mode.tcl $(ROUTE_INPUTS) constraints/common.sdc constraints/%.sdc $(CONSTRAINTS)/%.sdc $(VIEWS)/$(TOP)_tt_025C_1v80.spef
 	@mkdir -p $(VIEW_LOGS)
 	MODE=$* $(VIEW_ENV) $(LAYPNR) flow/views_mode.tcl > $(VIEW_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$*.log; exit 1; }
 
@@ -233,11 +233,12 @@ SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_respin
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_JOBS ?= 4
-release_flag = $(if $(RELEASE),$(if $(filter $(TOP) $(TOP)_respin,$(1)),--release))
+release_flag = $(if $(RELEASE),$(if $(filter $(TOP) $(TOP)_respin $(TOP)_100,$(1)),--release))
 
 signoff-run: $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config))
 
 signoff-run-$(TOP): $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
+signoff-run-$(TOP)_100: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
 signoff-run-$(TOP)_eco_a: $(ECO)/a/final/$(TOP).gds $(ECO)/synth_a/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
 signoff-run-$(TOP)_eco_b: $(ECO)/b/final/$(TOP).gds $(ECO)/synth_b/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
 signoff-run-$(TOP)_respin: $(ECO)/respin/final/$(TOP).gds $(ECO)/synth_respin/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
@@ -248,7 +249,7 @@ signoff-run-%:
 	    > build/signoff/$*.log 2>&1; status=$$?; tail -3 build/signoff/$*.log; exit $$status
 
 signoff-layout: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
-	$(SIGNOFF) run -j 8 signoff/$(TOP).toml --only timing,layout --out build/signoff_layout
+	$(SIGNOFF) run -j 8 signoff/$(CONFIG).toml --only timing,layout --out $(BUILD)/signoff_layout
 
 # one line of figures for each stage, with its wall time
 STAGES := floorplan:1_floorplan scan_chains:2_scan global_place:3_global_place repair:4_repair \
@@ -266,7 +267,7 @@ $(FLOW)/summary.txt: $(foreach stage,1_floorplan 2_scan 3_global_place 4_repair 
 	@cat $@
 
 # setup timing of each mode on the placed design
-$(STAMPS)/timing_%.sum: flow/report_timing.tcl $(FLOW_INPUTS) constraints/%.sdc $(FLOW)/5_placed.odb FORCE
+$(STAMPS)/timing_%.sum: flow/report_timing.tcl $(FLOW_INPUTS) constraints/%.sdc $(CONSTRAINTS)/%.sdc $(FLOW)/5_placed.odb FORCE
 	$(stamp)
 
 $(FLOW)/timing_%.txt: $(STAMPS)/timing_%.sum
@@ -291,11 +292,11 @@ check-floorplan: $(FLOW)/5_placed.def $(FLOW)/1_floorplan.def
 
 # sign-off's early check of constraints and taps on the placed design
 early: $(FLOW)/5_placed.def $(SIGNOFF_SRAM_LIB)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW)/5_placed.def
+	$(SIGNOFF) run signoff/$(CONFIG).toml --early $(FLOW)/5_placed.def
 
 # sign-off's checks of the sources and the testbench
 bench-signoff: $(SIGNOFF_SRAM_LIB)
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
 
 # Each mode's constraints on the globally placed design. The run fails on a name that matches
 # nothing (STA-036x, "does nothing") and on any finding of check_setup (unconstrained endpoints,
@@ -356,17 +357,17 @@ xsim: $(CHECK_NETLIST)
 
 # Every run of the testbench in Poppy, four-state, with the kit's models of the cells that the RTL
 # instantiates. A run passes when Poppy exits 0 and the bench prints BENCH PASS and no BENCH FAIL.
-SIM := build/sim
+SIM := $(BUILD)/sim
 
-$(SIM)/files.f: design.json
+$(SIM)/files.f: $(DESIGN) $(RTL_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= '-v $(CELL_MODELS)/primitives.v' '-v $(CELL_MODELS)/sky130_fd_sc_hd.v' tb/$(SRAM).sv > $@
-	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' >> $@
+	python3 -c 'import json; design = json.load(open("$(DESIGN)")); print("\n".join(design["files"] + design["bench"]["files"]))' >> $@
 
 # one Poppy run for each plusargs entry of design.json: folder of the logs, then extra arguments
 define bench_runs
 @mkdir -p $(1)
-@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt
+@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
 @failed=0; while read -r arguments; do \
     name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
     if $(POPPY) sim --threads 4 -f $(SIM)/files.f $(2) --top $(TOP)_tb $$arguments > $(1)/$$name.log 2>&1 \
@@ -398,7 +399,7 @@ CLOCK_RUNS := func_slow func_typical func_fast shift_slow shift_fast
 
 $(CHECKS)/clock_%.txt: checks/clock_report.tcl $(CHECK_ODB) FORCE
 	@mkdir -p $(CHECKS)
-	CLOCK_RUN=$* CHECK_ODB=$(CHECK_ODB) CHECKS=$(CHECKS) $(LAYPNR) checks/clock_report.tcl > $(CHECKS)/clock_$*.log 2>&1 \
+	CLOCK_RUN=$* CHECK_ODB=$(CHECK_ODB) CHECKS=$(CHECKS) CLOCK_REFERENCE=$(CLOCK_REFERENCE) $(LAYPNR) checks/clock_report.tcl > $(CHECKS)/clock_$*.log 2>&1 \
 	    || { tail -20 $(CHECKS)/clock_$*.log; exit 1; }
 
 clock-report: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clock_$(run).txt)
