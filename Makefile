@@ -29,7 +29,7 @@ export FLOW_GRADE := $(GRADE)
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
 .PHONY: spares cts global-route route balance fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
-.PHONY: signoff signoff-run checks scan-sim xsim check-spares clock-report check-current sim sim-width4
+.PHONY: dropin-check signoff signoff-run checks scan-sim xsim check-spares clock-report check-current sim sim-width4
 .PHONY: counter-proofs mutant-proofs sweep-index-proofs eco-checks signoff-run
 all: place timing check-floorplan
 
@@ -115,6 +115,10 @@ views-respin:
 # The views read back: LEF against the DEF, each timing view in the timer, each SPEF on the netlist.
 check-views: $(VIEW_FILES)
 	VIEW_PERIOD=$(PERIOD_NS) python3 checks/views.py $(VIEWS) $(VIEW_LAYOUT) $(SRAM_LIB) $(VIEWS)/check/views.txt
+
+# The grade's abstract against the base's: outline, pins and met5 straps, for a drop-in at the top
+dropin-check: $(VIEWS)/$(TOP).lef build/views/$(TOP).lef checks/dropin.py
+	python3 checks/dropin.py build/views/$(TOP).lef $(VIEWS)/$(TOP).lef $(VIEWS)/check/dropin.txt
 
 check-views-respin:
 	$(MAKE) check-views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin

@@ -61,7 +61,8 @@ proc driver_of {net} {
 }
 
 # The tree: every buffer, inverter and clock gate from the clock mux down, the register clock pins
-# below each, and each cell's parent. Macro clock pins are not registers here.
+# below each, and each cell's parent. Macro clock pins count as registers only where the settings
+# balance them too.
 set clock_mux [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set nodes {}
 set parent [dict create]
@@ -79,10 +80,10 @@ proc walk {inst} {
         }
         set load [$iterm getInst]
         set master [$load getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] && !$::clock_balance_macros} {
             continue
         }
-        if {[$master findMTerm GCLK] ne "NULL" || ![$master isSequential]} {
+        if {![$master isBlock] && ([$master findMTerm GCLK] ne "NULL" || ![$master isSequential])} {
             lappend nodes $load
             dict set parent $load $inst
             set pins [concat $pins [walk $load]]

@@ -87,6 +87,7 @@ set clock_balance_route_rounds 4
 set clock_balance_route_args {}
 set clock_balance_pin_layers {li1 met1 met2}
 set clock_balance_max_move 10.0
+set clock_balance_macros 0
 
 # Families that a balanced clock cell may take, each from its slowest master to its fastest: a
 # change takes the next master of its own family, or the one of the same drive in another family of
@@ -127,3 +128,8 @@ set decap_cells {
 
 # fill
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# A faster grade changes some of these settings in a file of its own.
+if {[info exists ::env(FLOW_GRADE)] && [file exists flow/config_route_grade$::env(FLOW_GRADE).tcl]} {
+    source flow/config_route_grade$::env(FLOW_GRADE).tcl
+}
