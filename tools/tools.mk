@@ -57,7 +57,7 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 FLOW_SDC := $(CONSTRAINTS)/flow.sdc
-FLOW_INPUTS := flow/config.tcl $(wildcard flow/config_grade*.tcl) flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(FLOW_SDC) \
+FLOW_INPUTS := flow/config.tcl $(wildcard flow/config_grade$(GRADE).tcl) flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(FLOW_SDC) \
     $(SRAM_LIB) $(SRAM_LEF)
 
 # synthesis, and the cell counts at sweep widths 8 and 4
@@ -112,7 +112,7 @@ $(FLOW)/5_placed.odb $(FLOW)/5_placed.def $(FLOW)/5_placed.v &: $(STAMPS)/detail
 	$(call layout,detail_place)
 
 # stages after placement, each with both corners loaded
-ROUTE_INPUTS := $(FLOW_INPUTS) flow/config_route.tcl flow/load.tcl flow/report_stage.tcl
+ROUTE_INPUTS := $(FLOW_INPUTS) flow/config_route.tcl $(wildcard flow/config_route_grade$(GRADE).tcl) flow/load.tcl flow/report_stage.tcl
 
 $(STAMPS)/spares.sum: flow/spares.tcl $(ROUTE_INPUTS) $(FLOW)/5_placed.odb FORCE
 	$(stamp)
