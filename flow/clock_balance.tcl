@@ -83,6 +83,10 @@ proc walk {inst} {
         if {[$master isBlock] && !$::clock_balance_macros} {
             continue
         }
+        # antenna diodes that the router put on a clock net
+        if {![$master isBlock] && [output_iterm $load] eq "NULL"} {
+            continue
+        }
         if {![$master isBlock] && ([$master findMTerm GCLK] ne "NULL" || ![$master isSequential])} {
             lappend nodes $load
             dict set parent $load $inst
