@@ -83,8 +83,8 @@ proc walk {inst} {
         if {[$master isBlock] && !$::clock_balance_macros} {
             continue
         }
-        # antenna diodes that the router put on a clock net
-        if {![$master isBlock] && [output_iterm $load] eq "NULL"} {
+        # cells that the router put on a clock net against antennas: diodes, and buffers that drive nothing
+        if {![$master isBlock] && ([output_iterm $load] eq "NULL" || [[output_iterm $load] getNet] eq "NULL")} {
             continue
         }
         if {![$master isBlock] && ([$master findMTerm GCLK] ne "NULL" || ![$master isSequential])} {

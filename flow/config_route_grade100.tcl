@@ -9,3 +9,9 @@ set clock_balance_route_args [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env
 # The macros' clock pins join the balanced set: at 10.0 ns their spread against their own read
 # registers counts in the read-modify-write loop.
 set clock_balance_macros 1
+
+# clock tree
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner. In run 15 the tree's
+# balancing gave two leaves of nine registers a clkbuf_2, which reads 0.27 ns at the slow corner
+# and 171 ps at typical, so the grade's leaves stop at drive 4.
+set clock_leaf_sizes {16 12 8 6 4}
