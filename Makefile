@@ -29,7 +29,7 @@ export FLOW_GRADE := $(GRADE)
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
 .PHONY: spares cts global-route route balance fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
-.PHONY: dropin-check signoff signoff-run checks scan-sim xsim check-spares clock-report check-current sim sim-width4
+.PHONY: dropin-check signoff signoff-run signoff-run-grade grade-ci checks scan-sim xsim check-spares clock-report check-current sim sim-width4
 .PHONY: counter-proofs mutant-proofs sweep-index-proofs eco-checks signoff-run
 all: place timing check-floorplan
 
@@ -42,8 +42,12 @@ cases:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# landing check: model, sources and testbench with coverage and mutants, the flow through placement with its checks, equivalence
-ci: model-test bench-signoff place check-constraints check-floorplan early equivalence
+# landing check: model, sources and testbench with coverage and mutants, the flow through placement with its checks, equivalence,
+# and the 100 MHz grade through placement with its constraints checked
+ci: model-test bench-signoff place check-constraints check-floorplan early equivalence grade-ci
+
+grade-ci:
+	$(MAKE) GRADE=100 place check-constraints check-floorplan
 
 # The project's own checks run on the final layout, or on an earlier stage named on the command
 # line. A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
@@ -133,17 +137,24 @@ summary: $(FLOW)/summary.txt
 checks: scan-sim xsim check-spares clock-report check-current
 
 # The whole build from the sources: the base's GDS and views, the respin's layouts with their XOR
-# and equivalence, the project's own checks on every layout, then each layout's whole sign-off. A
-# failing step does not stop the later ones, and the run fails if any step did.
+# and equivalence, the 100 MHz grade's GDS and views with its drop-in comparison, the project's own
+# checks on every layout, then each layout's whole sign-off. A failing step does not stop the later
+# ones, and the run fails if any step did.
 signoff:
 	@failed=""; \
 	$(MAKE) layout views check-views || failed="$$failed layout"; \
+	$(MAKE) GRADE=100 layout views check-views dropin-check || failed="$$failed grade-layout"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k GRADE=100 checks || failed="$$failed grade-checks"; \
 	$(MAKE) eco eco-synth eco-xor views-respin check-views-respin || failed="$$failed eco"; \
 	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) -k -j 2 signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) -k -j 3 signoff-run signoff-run-grade || failed="$$failed signoff-run"; \
 	$(MAKE) -k eco-equivalence || failed="$$failed eco-equivalence"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+# the 100 MHz grade's whole sign-off, from its own build folder
+signoff-run-grade:
+	$(MAKE) GRADE=100 signoff-run-$(TOP)_100
 
 # The project's own checks on each layout of the respin, with its chains (unchanged by a metal-only
 # change) and its own sign-off configuration for the supply currents
