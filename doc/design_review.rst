@@ -228,3 +228,64 @@ of Change B.
      - The registers are kept through synthesis, as the plan intended, and Change B takes them;
        ``STATUS.SATURATED`` is then set at *W* + 7.
      - runs 7 and 9, ``saturated``
+
+Review of the 100 MHz grade
+---------------------------
+
+The plan's section on the 100 MHz grade, its locked limits and the records of release 1.1 were
+read against the grade's budgets, looking for faults at its limits. Each finding was checked
+against the plan, the testbench, the respin's patches and the run records before it was fixed in
+the plan or the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case or figure
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read-modify-write loop had +2.49 ns at ``din0`` at 12.82 ns (run 4), about -0.33 ns at
+       10.0 ns. Moving its select, increment and saturation towards port 0 leaves the same logic
+       and 1,200 um of wire between the same two registers.
+     - serious
+     - Place the read register and its forwarding entries part-way along the route, so that the
+       half-cycle ``dout1`` path takes part of the wire, and time the column merge from there. Not
+       needed at the grade: laid out at 10.0 ns the loop has +1.86 ns and the ``dout1`` path +2.26
+       ns, so the register stays where it is.
+     - run 15: the loop, ``dout1`` and merge paths at ss after placement and after routing
+   * - G2
+     - A grade parameter passed to the banks would change the lines ``dsc_hist_bank u_bank_r0_cN (``
+       of the top, which Change B's hunks take as context, and Change A's hunks sit beside the
+       full-scale counter. The patches apply with no fuzz, so ``make eco-rtl`` would fail.
+     - serious
+     - ``rtl/`` and ``eco/`` stay as they are. An RTL change of the grade is a patch in
+       ``grade100/``, which make applies to a copy; the grade needs none.
+     - ``make signoff RELEASE=1``: release 1.1's base and respin rebuilt with the same results
+   * - G3
+     - The only locked outline bound was a die area of at most 5,810,000 um2, so a 3,390 x 1,700
+       um die would pass, and nothing held the pins, straps or insertion delay that the top is
+       built against.
+     - serious
+     - Locked goals on die width and height; a frozen table against base 1.1's DEF for ports, pins,
+       pin order and outline; a drop-in comparison of the grade's LEF abstract with the base's;
+       insertion held within 0.15 ns of the base's by the clock report.
+     - sign-off goals and frozen check of the grade; ``make dropin-check``, seen to fail on a moved
+       pin; ``make GRADE=100 clock-report``
+   * - G4
+     - The via4 crossing of a met5 ``VGND`` strap over a macro's 1.74 um met4 ring holds one 0.8 um
+       cut, which at 7.7 mW carries about 3.05 mA against 2.49 mA.
+     - minor
+     - Widen the met4 under the strap at each crossing, inside the halo, so that two cuts fit, for
+       ``VGND`` and ``VPWR``.
+     - ``make GRADE=100 check-current`` at 7.7 mW
+   * - G5
+     - A second cycle per divider quotient step would add 8 cycles to each of 154 split divides
+       and 30 per segment, about 1,470 cycles against 326 of room, and the iteration clamp cannot
+       be lowered.
+     - minor
+     - Loops that feed themselves every cycle are fixed in their logic, never by a stage, and the
+       clamp stays at 11. At the grade no loop misses, so none changed.
+     - interface specification, Turnaround (3,674 cycles); bench run ``worstcase`` at 10.0 ns

@@ -200,7 +200,8 @@ figures for 4 in brackets.
 
 The worst case is 1,474 + 200 x I cycles at width 8 and 2,498 + 200 x I at width 4, where I is the
 iteration limit after its clamp: 3,674 cycles at width 8 (I = 11) and 3,698 at width 4 (I = 6),
-within the 4,000 cycles allowed.
+within the 4,000 cycles allowed. The 100 MHz grade has the same pipeline and the same clamp, so its
+derived worst case is also 3,674 cycles at width 8, 36.7 us at 10.0 ns against 47.1 us at 12.82 ns.
 
 Data falls well short of this bound, which takes every split of every level through the whole
 limit and lets each iteration scan all 16 rows of the marginal. A split runs to the limit only if
