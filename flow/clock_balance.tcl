@@ -474,6 +474,13 @@ foreach net [$block getNets] {
 }
 puts "clock balance: $crossing nets cross the resized cells and are routed again"
 set touched [held_route $touched $round_dir $clock_balance_route_rounds 3.0 $clock_balance_route_args]
+
+# A round may not add diodes, so a net that its routing leaves over an antenna rule ends the
+# rounds, and the layout that this round was given stays the last one measured.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    stop "the routing left $antenna_nets nets over an antenna rule"
+}
 set file [open $round_dir/reports/summary.txt w]
 puts $file "[dict size $changed] [llength $touched]"
 close $file

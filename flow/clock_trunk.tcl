@@ -469,6 +469,15 @@ proc load_slew {inst} {
     return $slew
 }
 
+# Where the settings bound the slew of a resized branch cell, a smaller size that takes its loads
+# over that bound is not taken.
+proc size_allowed {key change} {
+    if {$::clock_size_max_slew eq "" || [lindex $change 0] ne "size"} {
+        return 1
+    }
+    return [expr {[load_slew [branch_cell $key]] <= $::clock_size_max_slew}]
+}
+
 # Delay for a branch: the cell size and chain of delay cells whose shift of the branch's mean
 # arrival comes nearest to the delay needed.
 proc add_delay {inst pins needed sizes} {
@@ -758,7 +767,11 @@ proc raise_early_branches {} {
             begin_trial
             apply_change $key $change
             set shift [expr {[mean_arrival $pins] - $start}]
+            set allowed [size_allowed $key $change]
             end_trial -undo
+            if {!$allowed} {
+                continue
+            }
             if {abs($shift - $needed) < $best_error && $shift < $needed + $clock_balance_margin} {
                 set best $change
                 set best_error [expr {abs($shift - $needed)}]
@@ -823,6 +836,11 @@ for {set step 1} {$step <= $clock_balance_steps && $routed_skew > $clock_max_ske
             lappend tried [list $key $change]
             begin_trial
             apply_change $key $change
+            if {![size_allowed $key $change]} {
+                end_trial -undo
+                restore_state $kept
+                continue
+            }
             measure_branches
             set end_pin [expr {$end eq "early" ? $earliest_pin : $latest_pin}]
             set old_pin [lindex $kept [expr {$end eq "early" ? 5 : 6}]]

@@ -65,6 +65,7 @@ set clock_leaf_sizes {16 12 8 6 4 2}
 set clock_pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_pad_tolerance 0.02
 set clock_branch_max_slew 0.35
+set clock_size_max_slew {}
 
 # Corrections stop after clock_balance_steps, or once the skew on the trial routes is
 # clock_balance_margin under the limit. Branches whose earliest pin lies within clock_balance_band

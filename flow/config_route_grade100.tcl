@@ -11,7 +11,10 @@ set clock_balance_route_args [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env
 set clock_balance_macros 1
 
 # clock tree
-# Sign-off holds register clock pins to 150 ps of slew at the typical corner. In run 15 the tree's
-# balancing gave two leaves of nine registers a clkbuf_2, which reads 0.27 ns at the slow corner
-# and 171 ps at typical, so the grade's leaves stop at drive 4.
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner, which is about 0.23 ns
+# at the slow corner. While it evens out the branches, the tree stage made leaves later by a smaller
+# size: a clkbuf_2 leaf of nine registers read 171 ps at typical in run 15, and a clkbuf_4 leaf of
+# thirteen 153 ps in run 16. The grade's leaves stop at drive 4, and no smaller size is taken where
+# it puts the leaf's registers over 0.2 ns on the stage's estimated wires.
 set clock_leaf_sizes {16 12 8 6 4}
+set clock_size_max_slew 0.2
