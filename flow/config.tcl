@@ -59,6 +59,7 @@ set scan_flops {
 # floorplan
 set utilization 0.46
 set aspect_ratio 0.5
+set core_size {}
 set core_margin_x 4.6
 set core_margin_y 5.44
 set site_width 0.46

@@ -47,6 +47,10 @@ if {$core_width < $least_width || $core_height < $least_height} {
     set core_width [expr {max($core_width, $least_width)}]
     set core_height [expr {max($core_height, $least_height)}]
 }
+# A grade that drops into the base's site takes the base's core as it is.
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -1,0 +1,6 @@
+# Layout settings of the 100 MHz grade, where they differ from the base's
+
+# floorplan
+# The grade drops into the base's site, so it takes base 1.1's core (die 3,399.86 x 1,708.16 um)
+# rather than one sized from its own synthesized area, which is 2% larger at 10.0 ns.
+set core_size {3390.66 1697.28}
