@@ -114,6 +114,9 @@ set strap_width 1.6
 set met4_strap_pitch 55.2
 set met5_strap_pitch 27.2
 
+# via4 cuts where a met5 strap crosses a macro's met4 ring: 1 is pdngen's own single cut
+set ring_crossing_cuts 1
+
 # scan
 set scan_chains 8
 set scan_column_width 40.0
