@@ -45,7 +45,8 @@ pdngen
 # own net, as the abstract that the flow reads draws them, since the router's checker reads the
 # same abstract. The kit's abstract obstructs met4 in a thin strip in each gap, which is what
 # remains of an obstruction over the whole macro once its rings are cut out with a 0.6 um margin.
-# The macro's layout has no met4 there, but with these strips in the abstract no patch fits.
+# The macro's layout has no met4 there, but with these strips in the abstract no patch fits, so a
+# grade that sets more cuts must read a copy of the abstract without them (flow/sram_lef_gaps.py).
 if {$ring_crossing_cuts > 1} {
     set tech [ord::get_db_tech]
     set met4 [$tech findLayer met4]
