@@ -52,9 +52,16 @@ $(SIGNOFF_SRAM_LIB): $(KIT_SRAM_LIB)
 	@mkdir -p $(@D)
 	sed 's/max_transition\( *\): *0\.04 *;/max_transition\1: 0.5 ;/' $< > $@
 
+ifeq ($(GRADE),)
 $(SRAM_LEF): $(KIT_SRAM_LEF)
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+else
+# The grade's copy also drops the met4 obstructions in the gaps beside the rings.
+$(SRAM_LEF): $(KIT_SRAM_LEF) flow/sram_lef_gaps.py
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< | python3 flow/sram_lef_gaps.py $@
+endif
 
 FLOW_SDC := $(CONSTRAINTS)/flow.sdc
 FLOW_INPUTS := flow/config.tcl $(wildcard flow/config_grade$(GRADE).tcl) flow/setup.tcl constraints/common.sdc constraints/flow.sdc $(FLOW_SDC) \
