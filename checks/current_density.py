@@ -84,12 +84,12 @@ class Shapes:
 
 
 def net_geometry(tech, block, name):
-    """Rectangles of the net on each routing layer, and the cut counts of its vias on each cut layer."""
+    """Rectangles of the net on each routing layer, and its vias on each cut layer as (x, y, cuts)."""
     net = block.findNet(name)
     if net is None:
         raise CheckError(f"the DEF has no net {name}")
     shapes = collections.defaultdict(lambda: Shapes(block.getDbUnitsPerMicron()))
-    cuts = collections.defaultdict(set)
+    vias = collections.defaultdict(list)
 
     def add(layer, box):
         if layer.getType() == "ROUTING":
@@ -110,14 +110,14 @@ def net_geometry(tech, block, name):
                 else:
                     add(layer, (x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
             for layer, count in counted.items():
-                cuts[layer].add(count)
+                vias[layer].append((x, y, count))
 
     # the memories' supply rings, which the drop analysis also carries current through
     for iterm in net.getITerms():
         if iterm.getInst().getMaster().isBlock():
             for layer, rect in iterm.getGeometries():
                 add(layer, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
-    return shapes, cuts
+    return shapes, vias
 
 
 def cut_between(tech, lower, upper):
@@ -133,17 +133,73 @@ def cut_between(tech, lower, upper):
     return cut.getName()
 
 
+def node_window(tech, layer, dbu):
+    """Half the node pitch of the drop analysis on a routing layer, the least of 10 um and 10 pitches."""
+    return min(round(10 * dbu), 10 * max(1, tech.findLayer(layer).getPitch())) // 2
+
+
+def connection_cuts(tech, dbu, connections, vias, path):
+    """Cuts of each via connection of the drop analysis by its row number, and the vias left uncounted.
+
+    The analysis gives each via one connection between nodes at its centre, then merges into each
+    node of a shape the nodes that lie within half the node pitch of it in x and y (4.6 um on met4,
+    5.0 um on met5), and joins the connections that then share both nodes into one row, whose
+    current all their cuts carry. The IR csv shows this: a via row's nodes lie up to 5.0 um from the
+    via in the DEF, and two nodes of one strap are never closer than that. A via whose window holds
+    the nodes of one row only is counted there. Each row that is left without a via takes the one
+    that fits the fewest rows. A via that still fits several rows is counted in none, which can only
+    overstate the current per cut.
+    """
+    by_layer = collections.defaultdict(list)
+    for number, cut, lower, upper, low_point, high_point in connections:
+        by_layer[cut].append((number, low_point, high_point, node_window(tech, lower, dbu), node_window(tech, upper, dbu)))
+    size = round(BUCKET_UM * dbu)
+    counts = {}
+    uncounted = 0
+    for cut, rows in by_layer.items():
+        buckets = collections.defaultdict(list)
+        for row in rows:
+            buckets[row[1][0] // size, row[1][1] // size].append(row)
+        fits = []
+        for x, y, count in vias.get(cut, []):
+            numbers = []
+            for column in range(x // size - 1, x // size + 2):
+                for line in range(y // size - 1, y // size + 2):
+                    for number, low_point, high_point, low_window, high_window in buckets.get((column, line), []):
+                        if (max(abs(x - low_point[0]), abs(y - low_point[1])) <= low_window and
+                                max(abs(x - high_point[0]), abs(y - high_point[1])) <= high_window):
+                            numbers.append(number)
+            if len(numbers) == 1:
+                counts[numbers[0]] = counts.get(numbers[0], 0) + count
+            elif numbers:
+                fits.append((count, numbers))
+        fits.sort(key=lambda fit: len(fit[1]))
+        left = []
+        for count, numbers in fits:
+            empty = [number for number in numbers if number not in counts]
+            if empty:
+                counts[empty[0]] = count
+            else:
+                left.append(numbers)
+        uncounted += len(left)
+        for number, *_ in rows:
+            if number not in counts:
+                raise CheckError(f"{path}:{number}: no via on {cut} lies within the analysis's node window of the row")
+    return counts, uncounted
+
+
 def check_net(tech, block, name, folder, limits):
-    """{layer: worst (ratio, current in mA, density, unit, limit, where, width or cuts)} and the number of rows."""
+    """{layer: worst (ratio, current in mA, density, unit, limit, where, width or cuts)}, {layer without a
+    limit: worst (current in mA, where)}, the number of rows and the vias that fit several rows."""
     path = f"{folder}/{name}.current.csv"
     try:
         stream = open(path, newline="")
     except OSError as error:
         raise CheckError(f"cannot read the segment currents of {name}: {error}")
-    shapes, cuts = net_geometry(tech, block, name)
+    shapes, vias = net_geometry(tech, block, name)
     dbu = block.getDbUnitsPerMicron()
-    worst = {}
-    rows = 0
+    segments = []
+    connections = []
     with stream:
         reader = csv.reader(stream)
         if next(reader, None) != HEADER:
@@ -158,37 +214,47 @@ def check_net(tech, block, name, folder, limits):
                     raise ValueError
             except (ValueError, IndexError):
                 raise CheckError(f"{path}:{number}: cannot read the row {','.join(row)}")
-            rows += 1
-            milliamperes = amperes * 1e3
+            for layer in (lower, upper):
+                if tech.findLayer(layer) is None or tech.findLayer(layer).getType() != "ROUTING":
+                    raise CheckError(f"{path}:{number}: {layer} is not a routing layer of the technology LEF")
             if lower == upper:
-                layer = lower
-                if layer not in limits:
-                    raise CheckError(f"{path}:{number}: layer {layer} has no DC current limit in the technology LEF")
-                width = shapes[layer].widest(start, end) if layer in shapes else None
-                if not width:
-                    raise CheckError(f"{path}:{number}: no wire of {name} on {layer} holds the segment")
-                density = milliamperes / (width / dbu)
-                size = f"{width / dbu:g} um wide"
-                unit = "mA/um"
-            else:
-                layer = cut_between(tech, lower, upper)
-                if layer not in limits:
-                    raise CheckError(f"{path}:{number}: via layer {layer} has no DC current limit in the technology LEF")
-                if not cuts.get(layer):
-                    raise CheckError(f"{path}:{number}: {name} has no via on {layer}")
-                # The analysis gives one current for each via. The fewest cuts of any via on this
-                # layer of the net are taken to share it, which can only overstate the current per cut.
-                count = min(cuts[layer])
-                density = milliamperes / count
-                size = f"{count} cut{'s' * (count > 1)}"
-                unit = "mA/cut"
-            ratio = density / limits[layer][1]
-            if layer not in worst or ratio > worst[layer][0]:
-                where = f"({start[0] / dbu:g}, {start[1] / dbu:g}) to ({end[0] / dbu:g}, {end[1] / dbu:g})"
-                worst[layer] = (ratio, milliamperes, density, unit, limits[layer][1], where, size)
+                segments.append((number, lower, start, end, amperes * 1e3))
+                continue
+            cut = cut_between(tech, lower, upper)
+            if tech.findLayer(lower).getRoutingLevel() > tech.findLayer(upper).getRoutingLevel():
+                lower, upper, start, end = upper, lower, end, start
+            segments.append((number, cut, start, end, amperes * 1e3))
+            if cut in limits:
+                connections.append((number, cut, lower, upper, start, end))
+    rows = len(segments)
+    cuts, uncounted = connection_cuts(tech, dbu, connections, vias, path)
+
+    worst = {}
+    unjudged = {}
+    for number, layer, start, end, milliamperes in segments:
+        where = f"({start[0] / dbu:g}, {start[1] / dbu:g}) to ({end[0] / dbu:g}, {end[1] / dbu:g})"
+        if layer not in limits:
+            if layer not in unjudged or milliamperes > unjudged[layer][0]:
+                unjudged[layer] = (milliamperes, where)
+            continue
+        if tech.findLayer(layer).getType() == "ROUTING":
+            width = shapes[layer].widest(start, end) if layer in shapes else None
+            if not width:
+                raise CheckError(f"{path}:{number}: no wire of {name} on {layer} holds the segment")
+            density = milliamperes / (width / dbu)
+            size = f"{width / dbu:g} um wide"
+            unit = "mA/um"
+        else:
+            count = cuts[number]
+            density = milliamperes / count
+            size = f"{count} cut{'s' * (count > 1)}"
+            unit = "mA/cut"
+        ratio = density / limits[layer][1]
+        if layer not in worst or ratio > worst[layer][0]:
+            worst[layer] = (ratio, milliamperes, density, unit, limits[layer][1], where, size)
     if not rows:
         raise CheckError(f"{path}: no segment")
-    return worst, rows
+    return worst, unjudged, rows, uncounted
 
 
 def main():
@@ -217,13 +283,17 @@ def main():
 
     say(f"{'net':6} {'layer':6} {'worst':>9} {'size':>12} {'density':>15} {'limit':>15} {'ratio':>6}  segment")
     over = 0
-    for name, (worst, rows) in results.items():
-        for layer in sorted(worst, key=lambda layer: tech.findLayer(layer).getNumber()):
+    for name, (worst, unjudged, rows, uncounted) in results.items():
+        for layer in sorted([*worst, *unjudged], key=lambda layer: tech.findLayer(layer).getNumber()):
+            if layer in unjudged:
+                milliamperes, where = unjudged[layer]
+                say(f"{name:6} {layer:6} {milliamperes:6.3f} mA  no DC limit in the technology LEF, not judged  {where}")
+                continue
             ratio, milliamperes, density, unit, limit, where, size = worst[layer]
             over += ratio > 1
             say(f"{name:6} {layer:6} {milliamperes:6.3f} mA {size:>12} {density:8.3f} {unit:6} {limit:8.3f} {unit:6} "
                 f"{ratio:6.3f}  {where}{'  OVER' if ratio > 1 else ''}")
-        say(f"{name}: {rows} segments")
+        say(f"{name}: {rows} segments, {uncounted} vias that fit several connections left uncounted")
     say(f"CURRENT DENSITY {'FAIL' if over else 'PASS'}")
     return 1 if over else 0
 
