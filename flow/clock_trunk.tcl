@@ -551,6 +551,17 @@ foreach net $tap_nets {
 }
 set branch_pins [dict merge $tap_pins $gate_pins]
 
+# A gate whose copies took all of its registers clocks nothing and is no branch.
+dict for {key pins} $branch_pins {
+    if {![llength $pins]} {
+        dict unset branch_pins $key
+        dict for {net gates} $tap_gates {
+            dict set tap_gates $net [lsearch -all -inline -not -exact $gates $key]
+        }
+        puts "clock trunk: [$key getName] clocks no register and is left out of the balance"
+    }
+}
+
 # Mean arrivals on trial global routes, the skew over all the clock pins there with the branches
 # of its earliest and latest pins, and the placement estimates that later shifts count from
 proc measure_branches {} {

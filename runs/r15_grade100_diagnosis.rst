@@ -72,7 +72,7 @@ What the grade does miss is the clock tree. The project's clock report reads a s
 the registers at ss, over the 0.15 ns bound, after three balancing rounds (0.309, 0.255 and 0.226
 ns). Sign-off's clock check fails on 15 register clock pins at the typical corner, up to 171 ps
 against 150 ps, below two leaves that the tree's balancing had cut to ``clkbuf_2`` (0.27 ns at
-ss). Runs 16 and 17 work on these.
+ss). Run 16 works on these.
 
 ========================================  =====================  =====================
 Figure                                    Base 1.1 (run 11)      Grade, run 15
