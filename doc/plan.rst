@@ -313,3 +313,64 @@ The cells whose outputs a change takes across the block get the same drive in th
 spare bit's copy and of each lane's full-scale step and update registers, which Change A reads. At
 drive 1 they reach only about 100 um, less than the distance to a free spare inverter in the
 crowded centre channel (runs 13 and 14).
+
+The 100 MHz grade
+-----------------
+
+A second grade of the block runs ``clk`` at 10.0 ns and drops into the same site of the chip top.
+Its outline, pins, met5 straps, port budgets in ns and cycle behaviour are those of the 78 MHz
+grade, and its clock insertion stays within 0.15 ns of base 1.1's mean at each corner. It is built
+from the same RTL and scripts into ``build/g100`` (``make GRADE=100``), with constraints that set
+the period and source the base's. Its own settings are in ``flow/config_route_grade100.tcl`` and
+``flow/config_grade100.tcl``.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at ss gets the period less the 0.38 ns uncertainty, the capture flop's
+setup (about 0.3 ns for sdfxtp at ss), the skew and the 5% on-chip variation on the unshared part
+of the tree. Below a slice tap that part is about 1 ns on each side (0.1 ns of variation), and
+between a bank tap and a slice tap about 2 ns (0.2 ns). The data then has
+(10.0 - 0.38 - 0.3 - 0.15 - 0.1) / 1.05 = 8.6 ns at nominal delay, or 8.5 ns for the column merge,
+against 11.0 ns at 12.82 ns. The memories keep their corner factors (2.10 late at ss). The ports
+keep the delays that the frame buffer and the defect merge take outside the block, so a register
+at the pin has 10.0 - 5.1 = 4.9 ns in and 10.0 - 6.4 = 3.6 ns out.
+
+======================================  ==================  ======================================
+Path                                    Budget at 10.0 ns   Slack at ss, sign-off of run 17 (ns)
+======================================  ==================  ======================================
+pass-2 segment select                   8.6 ns of data      +0.756, the worst of the grade
+sweep sums from the bin registers       8.6 ns of data      +0.874
+column merge across the centre channel  8.5 ns of data      +0.913
+read register to ``din0`` (loop)        one cycle           +2.190
+``dout1`` to read register              one cycle           +2.263
+full-scale counter                      one cycle           +2.266
+input ports                             4.9 ns inside       +1.969, registered at the pin
+output ports                            3.6 ns inside       +1.588, registered at the pin
+======================================  ==================  ======================================
+
+Synthesis at 10.0 ns misses on 38 register groups by up to 0.86 ns with wires estimated from
+fan-out, and placement's repair closes them all by sizing and buffering (run 15). No path needs
+a pipeline stage, a faster loop or a moved read register, so the grade's RTL is the base's and
+``grade100/`` holds no patch. The derived worst turnaround therefore stays at
+1,474 + 200 x 11 = 3,674 cycles, and the 326 cycles of room under 4,000 are unused.
+
+Clock tree
+~~~~~~~~~~
+
+The grade uses the base's tree with two changes. Leaf buffers stop at drive 4, because a
+``clkbuf_2`` leaf of nine registers reads 171 ps of slew at typical against sign-off's 150 ps. The
+macros' clock pins join the balanced set of the balancing rounds, because at 10.0 ns their spread
+against their own read registers counts in the read-modify-write loop. The skew at ss is over its
+bound (0.163 ns in run 17, 0.203 ns in run 16): the tree stage evens out the gate copies under
+each slice tap with delay cells of 0.20 to 0.29 ns at ss, and the rounds after routing run out of
+resizes that help. tt (0.102 ns) and ff (0.080 ns) are within it.
+
+Power
+~~~~~
+
+The memories draw 7.7 mW each at 10.0 ns (6 mW at 78 MHz scaled with the clock), 61.6 mW for
+eight. With the base's 27.2 um met5 pitch the drop stays well inside 3%, but the single via4 cut
+where a met5 strap crosses a macro's met4 ring would carry about 1.2 times its DC limit. The grade
+therefore widens the ring's met4 under each strap, inside the macro's halo, so that each crossing
+holds two cuts (``ring_crossing_cuts``), while the straps stay where they are.
