@@ -177,11 +177,45 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 463,323
      - 86,795
      - 41,169
+   * - 15
+     - 3cfb407
+     - the 100 MHz grade at 10.0 ns with the release 1.1 RTL, sign-off's timing
+     - +0.655 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 10
+     - 0 router
+     - 474,157
+     - 89,112
+     - 43,205 (45,899 taps)
+   * - 16
+     - 0e1ebd0
+     - the grade's clock tree: six settings tried, 16c kept
+     - +0.36 (flow, 16c)
+     - 0
+     - +0.093 (flow, 16c)
+     - 16 (16c)
+     - 0 router
+     - 474,982
+     - 90,100
+     - 44,193 (45,899 taps)
+   * - 17
+     - 8843c4b
+     - the grade of release 1.2 on base 1.1's core, whole sign-off
+     - +0.756 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 32
+     - 0 router, 0 deck, with density
+     - 472,845
+     - 88,616
+     - 42,990
 
 Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
 ``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
 ``r07_respin_base.rst``, ``r08_eco_a.rst``, ``r09_eco_b.rst``, ``r10_respin.rst``,
-``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst`` and ``r14_respin_11.rst``.
+``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst``, ``r14_respin_11.rst``,
+``r15_grade100_diagnosis.rst``, ``r16_grade100_clock.rst`` and ``r17_grade100.rst``.
 Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
