@@ -248,3 +248,35 @@ The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each timing view is
 session of its own with only its corner loaded, from the functional constraints without driving
 cells, so that the top's own drivers are not counted twice. Timing figures that involve the
 memories rest on their typical-only view and are estimates.
+
+The 100 MHz grade
+-----------------
+
+A second grade of the block runs ``clk`` at 10.0 ns (100 MHz). It drops into the same site: its
+outline, pins, pin layers and places, met5 supply straps and port budgets in ns are the 78 MHz
+grade's, and so are the cycle behaviour at every port, the pass-2 latency of 5 cycles and the
+turnaround (at most 3,674 cycles, 36.7 us at 10.0 ns). ``make dropin-check`` compares the grade's
+abstract with the base's (outline, every pin, the straps), and the grade's sign-off holds its ports,
+pins, pin order and outline to base 1.1's DEF. The grade's views are built by ``make GRADE=100
+views`` into ``build/g100/views/``. What differs for the top:
+
+==============================  ==========================  ==========================
+Figure                          78 MHz grade (run 11)       100 MHz grade (run 17)
+==============================  ==========================  ==========================
+clock period                    12.82 ns                    10.0 ns
+mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.16 / 2.32 / 1.57 ns
+skew at the registers, ss       0.116 ns                    0.163 ns (over the bound)
+clock to output, latest, ss     6.002 ns                    5.300 ns
+clock to output, earliest, ss   4.756 ns                    4.752 ns
+input setup, largest, ss        -1.596 ns                   -1.605 ns
+input hold, largest, ss         3.163 ns                    3.151 ns
+power at tt, workload           110.2 mW                    142.3 mW
+memory power taken for drop     6 mW each                   7.7 mW each
+==============================  ==========================  ==========================
+
+The top takes the grade's own Liberty views, SPEF and SDC, since its arcs differ from the base's
+by the sizes that layout chose at 10.0 ns. The clock pin's insertion is within 0.015 ns of the
+base's at every corner, so a top balanced to either grade holds for both. The supply straps are
+fed at both ends, as for the base. At each crossing of a met5 strap and a memory's met4 ring the
+grade has two via4 cuts, inside the memory's halo, so none of the memories' pins or the straps
+moves.
