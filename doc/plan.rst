@@ -328,13 +328,13 @@ Budgets at 10.0 ns
 ~~~~~~~~~~~~~~~~~~
 
 A register-to-register path at ss gets the period less the 0.38 ns uncertainty, the capture flop's
-setup (about 0.45 ns for sdfxtp at ss, derate included), the skew and the 5% on-chip variation on the unshared part
-of the tree. Below a slice tap that part is about 1 ns on each side (0.1 ns of variation), and
-between a bank tap and a slice tap about 2 ns (0.2 ns). The data then has
-(10.0 - 0.38 - 0.45 - 0.15 - 0.1) / 1.05 = 8.5 ns at nominal delay, or 8.4 ns for the column
-merge, against 11.2 ns at 12.82 ns. The memories keep their corner factors (2.10 late at ss). The ports
-keep the delays that the frame buffer and the defect merge take outside the block, so a register
-at the pin has 10.0 - 5.1 = 4.9 ns in and 10.0 - 6.4 = 3.6 ns out.
+setup (about 0.45 ns for sdfxtp at ss, derate included), the skew and the 5% on-chip variation on
+the unshared part of the tree. Below a slice tap that part is about 1 ns on each side (0.1 ns of
+variation), and between a bank tap and a slice tap about 2 ns (0.2 ns). The data then has
+(10.0 - 0.38 - 0.45 - 0.15 - 0.1) / 1.05 = 8.5 ns at nominal delay, or 8.4 ns for the column merge,
+against 11.2 ns at 12.82 ns. The memories keep their corner factors (2.10 late at ss). The ports
+keep the delays that the frame buffer and the defect merge take outside the block, so a register at
+the pin has 10.0 - 5.1 = 4.9 ns in and 10.0 - 6.4 = 3.6 ns out.
 
 ======================================  ==================  ======================================
 Path                                    Budget at 10.0 ns   Slack at ss, sign-off of run 17 (ns)
