@@ -272,3 +272,32 @@ own checks              pass on every layout: scan shift, four-state reset, spar
 views                   written and read back for the base and the respin
 make signoff            "every step passed", in 104 minutes on 15 cores
 ======================  ==================================================================
+
+Release 1.2 run
+---------------
+
+Release 1.2 was built from a clean checkout of commit c0b1fc6 with an empty build folder by
+``make signoff RELEASE=1``, after the whole sign-off of the 100 MHz grade with ``--record`` (run 17).
+It rebuilt base 1.1, its respin and the grade, each DEF the same byte for byte as the recorded
+runs (11, 14 and 17), then the views of the base, the respin and the grade, the grade's drop-in
+comparison, the project's checks on all five layouts, the respin's XOR, the five sign-off runs and
+the equivalence jobs. Nothing had to be repeated. The later commits change documents only.
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base, ``--release``     SIGNOFF PASS, 30 checks, the record check within its bars of run 11
+respin, ``--release``   SIGNOFF PASS, 31 checks, the record check within its bars of run 14
+grade, ``--release``    SIGNOFF PASS, 31 checks, the record check within its bars of run 17
+Change A, Change B      SIGNOFF PASS each, 31 checks
+XOR through li1         clean for Change A, Change B and the respin
+equivalence             EQUIVALENT for Change A, Change B and the respin
+drop-in comparison      DROPIN PASS: the grade's outline, 153 pins and met5 straps match the
+                        base's
+own checks              pass on every layout (scan shift, four-state reset, spares, clock
+                        report, current density), but the grade's clock report at ss (skew
+                        0.163 ns against 0.15 ns), which is listed in ``signoff/pending``
+views                   written and read back for the base, the respin and the grade
+make signoff            "failed: grade-checks", for that listed miss alone, in 96 minutes on
+                        15 cores
+======================  ==================================================================
