@@ -81,13 +81,16 @@ round's held routing needed a diode, which the grade's rounds now mend in metal 
 Outcome
 -------
 
-The grade ships with 16c's settings (commit 0e1ebd0): leaves of drive 4 or more, the macros' clock
-pins balanced with the registers, and the base's tree otherwise. Its skew is 0.203 ns at ss, within
-the bound at tt (0.139 ns) and ff (0.109 ns), and its insertion is within 0.15 ns of the base's at
-every corner. The skew at ss stays over the bound. It is listed in ``signoff/pending`` and the
-README, and ``make GRADE=100 clock-report`` fails on it. Sign-off's setup and hold checks include
-the actual arrivals, so the grade's timing figures already carry this skew. Two things would
-address it and were not tried in this release: delay cells finer than 0.2 ns at ss for the tree
-stage, and balancing rounds that move a group of branches at one end together.
+16c's settings were kept (commit 0e1ebd0): leaves of drive 4 or more, the macros' clock pins
+balanced with the registers, and the base's tree otherwise. Its skew was 0.203 ns at ss, within
+the bound at tt (0.139 ns) and ff (0.109 ns), with the insertion within 0.15 ns of the base's at
+every corner. Run 17 then moved the grade onto base 1.1's core and kept the tree stage from
+shrinking leaves past 0.2 ns of slew, and its placement and tree came out at 0.163 ns at ss, 0.102
+at tt and 0.080 at ff. The skew at ss stays over the bound. It is listed in ``signoff/pending`` and
+the README, and ``make GRADE=100 clock-report`` fails on it. Sign-off's setup and hold checks
+include the actual arrivals, so the grade's timing figures already carry this skew. Two things
+would address it and were not tried in this release: delay cells finer than 0.2 ns at ss for the
+tree stage, and balancing rounds that move a group of branches at one end together by more than
+the present resizes allow.
 
 16d's and 16e's code was not kept, since neither changed the outcome.
