@@ -78,3 +78,8 @@ max = 3400.0
 [[goal]]
 figure = "die_height_um"
 max = 1280.0
+
+# the next stepping's supply plan: 85 mW a tap on the workload at tt, from the second revision on
+[[goal]]
+figure = "power_mw"
+max = 85.0
