@@ -491,3 +491,15 @@ mutant-proof-%: $(MUTANTS)/mutant_%/eq/in/mutant.v
 	@grep -h 'Verdict' $(MUTANTS)/mutant_$*/eq/reset.log | tail -1
 	@rc=$$(cat $(MUTANTS)/mutant_$*/eq/reset.rc); if [ "$$rc" = "$(MUTANT_EXPECT_$*)" ]; then \
 	    echo "MUTANT $*: exit $$rc from reset, as expected"; else echo "MUTANT $*: exit $$rc from reset, expected $(MUTANT_EXPECT_$*)"; exit 1; fi
+
+# Memory port accesses and unit activity per phase of the workload run: Poppy runs the testbench
+# with the monitor bound into the design.
+ACCESS := $(BUILD)/access
+ACCESS_RUN ?= +test=workload +cases=tests/cases
+
+access-counts: $(SIM)/files.f checks/access_count.sv checks/access_table.py
+	@mkdir -p $(ACCESS)
+	$(POPPY) sim --threads 4 -f $(SIM)/files.f checks/access_count.sv --top $(TOP)_tb $(ACCESS_RUN) +period_ns=$(PERIOD_NS) \
+	    > $(ACCESS)/run.log 2>&1 || { tail -20 $(ACCESS)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ACCESS)/run.log || { tail -20 $(ACCESS)/run.log; exit 1; }
+	python3 checks/access_table.py $(ACCESS)/run.log
