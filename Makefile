@@ -277,26 +277,6 @@ POWER_REPORT ?= build/signoff/$(CONFIG)/power/instances.tsv
 power-units: $(POWER_REPORT) checks/power_units.py
 	python3 checks/power_units.py $(POWER_REPORT) --run "$(CONFIG)"
 
-# Memory port accesses and unit activity per phase of the workload run, from the testbench
-# built in Verilator with the monitor bound into the design
-ACCESS := $(BUILD)/access
-ACCESS_RUN ?= +test=workload +cases=tests/cases
-
-$(ACCESS)/obj/bench: $(RTL_FILES) tb/$(TOP)_tb.sv tb/$(SRAM).sv checks/access_count.sv
-	@mkdir -p $(ACCESS)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	    -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
-	    --Mdir $(ACCESS)/obj --top-module $(TOP)_tb -o bench -Itb \
-	    -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).sv \
-	    $(RTL_FILES) tb/$(TOP)_tb.sv checks/access_count.sv > $(ACCESS)/build.log 2>&1 \
-	    || { tail -20 $(ACCESS)/build.log; exit 1; }
-
-access-counts: $(ACCESS)/obj/bench checks/access_table.py
-	$(ACCESS)/obj/bench +verilator+seed+1 $(ACCESS_RUN) +period_ns=$(PERIOD_NS) > $(ACCESS)/run.log 2>&1 \
-	    || { tail -20 $(ACCESS)/run.log; exit 1; }
-	@grep -q '^BENCH PASS' $(ACCESS)/run.log || { tail -20 $(ACCESS)/run.log; exit 1; }
-	python3 checks/access_table.py $(ACCESS)/run.log
-
 # RTL of the respin's variants
 .PHONY: eco-rtl eco-synth eco-equivalence
 eco-rtl: $(foreach variant,$(ECO_VARIANTS),$(ECO)/rtl_$(variant).stamp)

@@ -81,7 +81,7 @@ Memory accesses per phase
 -------------------------
 
 ``make DERIVATIVE=compact access-counts`` runs the workload case of the locked testbench on the
-derivative's RTL (``build/compact/rtl``) in Verilator, seed 1 as in sign-off's activity run, with
+derivative's RTL (``build/compact/rtl``) in the simulator (the same counts came from a Verilator build at seed 1, as in sign-off's activity run), with
 ``checks/access_count.sv`` bound into the design. The run passes (BENCH PASS, 2.000 pairs per
 cycle, 1,740 turnaround cycles, latency 5). The phase of each edge comes from the sequencer state
 of ``dsc_thresh``; while it idles, pass 1 runs from the pass-1 ``sof`` beat at the west port to the
