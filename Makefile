@@ -8,7 +8,8 @@ SWEEP_WIDTH ?= 8
 # same scripts build from its own design file, constraints and build folder. The grade's RTL is a
 # copy of rtl/ with the patches of grade100/ applied, so that rtl/ stays as released.
 # DERIVATIVE=compact builds the compact derivative for the smaller site the same way, from the
-# respin's RTL (both late changes applied to a copy of rtl/) and the base's constraints.
+# respin's RTL (both late changes applied to a copy of rtl/) with the derivative's own patches of
+# compact/ after them, and the base's constraints.
 GRADE ?=
 DERIVATIVE ?=
 ifneq ($(GRADE),)
@@ -30,7 +31,7 @@ CONSTRAINTS := constraints
 CONFIG := $(TOP)_$(DERIVATIVE)
 PERIOD_NS := 12.82
 VARIANT := $(DERIVATIVE)
-VARIANT_PATCHES := eco/change_a.patch eco/change_b.patch
+VARIANT_PATCHES := eco/change_a.patch eco/change_b.patch $(sort $(wildcard compact/*.patch))
 SRAM_LEF_GAPS := 1
 else
 DESIGN := design.json
