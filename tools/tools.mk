@@ -411,7 +411,7 @@ define bench_runs
 @mkdir -p $(1)
 @python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
 @failed=0; while read -r arguments; do \
-    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+    name=$$(echo "$$arguments" | tr -d '+' | tr ' /' ',_'); \
     if $(POPPY) sim --threads 4 -f $(SIM)/files.f $(2) --top $(TOP)_tb $$arguments > $(1)/$$name.log 2>&1 \
         && grep -q '^BENCH PASS' $(1)/$$name.log && ! grep -q 'BENCH FAIL' $(1)/$$name.log; then \
         echo "PASS $$name $$(grep -h '^FIGURE turnaround_cycles\|^FIGURE latency_cycles' $(1)/$$name.log | cut -d' ' -f2- | tr '\n' ' ')"; \
