@@ -543,3 +543,46 @@ bits:
 Change B changes nothing else. The counts saturate at 65,535 as in the base, the other ``STATUS``
 bits, the counters and the response timing are unchanged, and while no count saturates ``STATUS``
 reads as in the base.
+
+Memory port clocks of the compact derivative
+--------------------------------------------
+
+From revision 2 of the compact derivative, each port of each histogram memory has its own clock
+gate beside the macro, and a port is clocked only when it has work. Nothing of this can be seen at
+the block's ports: the cycle timing, the responses and every figure above are those of the respin.
+The rule below is what the memory wrapper checks in every testbench run.
+
+The macro registers its chip select at the rising edge and drives its word lines from that select
+while the clock is low. A port whose clock stopped right after a selected edge would keep its row
+open, and a write through the other port or a later clear would meet it. So each port gets one
+edge with its chip select off after its last access, and its clock stops only after that edge.
+
+======================================================  ==========================================
+Edge                                                    Port clock
+======================================================  ==========================================
+the port is selected (a read, a write or a clear)       clocked
+the edge after a selected one, not selected itself      clocked, chip select off (closing edge)
+a reset edge after the first, or *R* + 2 (see below)     clocked, chip select off
+shift mode                                              clocked, chip select off
+any other edge                                          stopped low
+======================================================  ==========================================
+
+While its clock is stopped a port neither reads nor writes, and its last edge was a closing edge,
+so no row is open. Port 1 keeps driving whatever its last edge left on its read data, which the
+bank never uses, since it takes read data only in the cycle after a read. In a pass 1 a bank's ports
+run in about one cycle in four, when a lane's bin falls in that bank. The initial clear runs port 0
+of every memory in every cycle, sweep A runs port 1 and sweep B both ports. In pass 2 alone every
+port is stopped.
+
+Reset counts as an access. The registers are reset at every edge from the second after the first
+edge that samples ``rst_n`` low up to *R* + 1. Both ports of every memory are clocked, with the chip
+selects off, at each of these edges but the first and at *R* + 2. A port that was selected at the
+first reset edge therefore still gets its closing edge. From *R* + 3 each port follows the table
+above, so after reset the ports stay stopped until the initial clear reaches their bank. The flop
+that records a selection is set by reset, so in a four-state simulation no port clock is unknown
+from the first reset edge on.
+
+The other clock gates of revision 2 stop datapath registers in cycles when no valid beat or
+command enters them (bank, lane feed, column merge, classifier and east output registers). The
+valid bits themselves stay on the free clock. The ``px_out`` and ``rsp_data`` outputs hold their
+last values while their valid is low, in shift mode as well, exactly as above.
