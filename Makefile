@@ -49,6 +49,8 @@ export FLOW_VARIANT := $(VARIANT)
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
 .PHONY: spares cts global-route route balance trim fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
+
+.PHONY: check-current-sweep
 .PHONY: dropin-check signoff signoff-run signoff-run-grade signoff-run-compact grade-ci compact-ci unit-map congestion-map checks scan-sim xsim check-spares clock-report check-current sim sim-width4
 .PHONY: counter-proofs mutant-proofs sweep-index-proofs eco-checks signoff-run power-units access-counts
 all: place timing check-floorplan
@@ -262,15 +264,28 @@ CURRENT_IR := $(CHECKS)/ir
 CURRENT_CONFIG ?= signoff/$(CONFIG).toml
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 
+CURRENT_LOG ?= $(CHECKS)/ir.log
+CURRENT_REPORT ?= $(CHECKS)/current_density.txt
+
 check-current: $(CHECK_DEF) $(SRAM_LEF) $(SIGNOFF_SRAM_LIB)
 	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run $(CURRENT_CONFIG) --only power,ir -j 4 --out $(CURRENT_IR) > $(CHECKS)/ir.log 2>&1 \
-	    || { tail -20 $(CHECKS)/ir.log; exit 1; }
-	@grep -h '^PASS\|^FAIL\|drop/' $(CHECKS)/ir.log || true
+	$(SIGNOFF) run $(CURRENT_CONFIG) --only power,ir -j 4 --out $(CURRENT_IR) > $(CURRENT_LOG) 2>&1 \
+	    || { tail -20 $(CURRENT_LOG); exit 1; }
+	@grep -h '^PASS\|^FAIL\|drop/\|^figures' $(CURRENT_LOG) || true
 	$(OPENROAD) -python -exit checks/current_density.py --tech $(TECH_LEF) --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
-	    --def $(CHECK_DEF) --ir $(CURRENT_IR)/ir --nets VPWR VGND --report $(CHECKS)/current_density.txt \
-	    > $(CHECKS)/current_density.log 2>&1 || { tail -20 $(CHECKS)/current_density.log; exit 1; }
-	@cat $(CHECKS)/current_density.txt
+	    --def $(CHECK_DEF) --ir $(CURRENT_IR)/ir --nets VPWR VGND --report $(CURRENT_REPORT) \
+	    > $(CURRENT_REPORT:.txt=.log) 2>&1 || { tail -20 $(CURRENT_REPORT:.txt=.log); exit 1; }
+	@cat $(CURRENT_REPORT)
+
+# The derivative's power is an average over the workload, and in sweep B every memory port is
+# clocked in each cycle: its drop and current density are checked over that window too.
+ifneq ($(wildcard signoff/$(CONFIG)_sweep.toml),)
+checks: check-current-sweep
+
+check-current-sweep:
+	$(MAKE) check-current CURRENT_CONFIG=signoff/$(CONFIG)_sweep.toml CURRENT_IR=$(CHECKS)/ir_sweep \
+	    CURRENT_LOG=$(CHECKS)/ir_sweep.log CURRENT_REPORT=$(CHECKS)/current_density_sweep.txt
+endif
 
 # Power of a sign-off run's instance table by unit and kind, with the run's netlist and report
 POWER_REPORT ?= build/signoff/$(CONFIG)/power/instances.tsv
