@@ -503,3 +503,15 @@ access-counts: $(SIM)/files.f checks/access_count.sv checks/access_table.py
 	    > $(ACCESS)/run.log 2>&1 || { tail -20 $(ACCESS)/run.log; exit 1; }
 	@grep -q '^BENCH PASS' $(ACCESS)/run.log || { tail -20 $(ACCESS)/run.log; exit 1; }
 	python3 checks/access_table.py $(ACCESS)/run.log
+
+# Wrong memory port clock enables of the compact derivative's revision 2, each in a mutated copy of
+# its RTL, must fail the testbench with the memory wrapper's own message.
+GATE_MUTANTS := $(BUILD)/gate_mutants
+
+GATE_MUTANT_LIST ?= checks/gate_mutants.toml
+
+gate-mutants: $(SIM)/files.f checks/gate_mutants.py $(GATE_MUTANT_LIST)
+	@test "$(DERIVATIVE)" = compact || { echo "gate-mutants: run with DERIVATIVE=compact"; exit 1; }
+	python3 checks/gate_mutants.py --rtl $(BUILD)/rtl --files $(SIM)/files.f --mutants $(GATE_MUTANT_LIST) \
+	    --out $(GATE_MUTANTS) --simulate '$(POPPY) sim --threads 4 -f {files} --top $(TOP)_tb +period_ns=$(PERIOD_NS)' \
+	    $(if $(GATE_MUTANTS_ONLY),--only $(GATE_MUTANTS_ONLY))
