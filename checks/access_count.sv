@@ -10,9 +10,12 @@ module access_count (
   input logic       out_valid,
   input logic       out_eof,
 
-  // chip selects at the macro pins, active low
+  // chip selects and clocks at the macro pins, and the banks' resets
   input logic [7:0] write_select_n,
   input logic [7:0] read_select_n,
+  input logic [7:0] write_clock,
+  input logic [7:0] read_clock,
+  input logic [7:0] bank_reset,
 
   // valid bits entering the units
   input logic [1:0] update_valid,
@@ -59,10 +62,21 @@ module access_count (
   longint write_gated [PHASES][8];
   longint read_selected [PHASES][8];
   longint read_gated [PHASES][8];
+  longint write_expected [PHASES][8];
+  longint write_received [PHASES][8];
+  longint read_expected [PHASES][8];
+  longint read_received [PHASES][8];
+  longint write_edges [8];
+  longint read_edges [8];
+  longint write_counted [8];
+  longint read_counted [8];
+  longint write_unknown [8];
+  longint read_unknown [8];
   longint unit_active [PHASES][UNITS];
 
   logic [7:0] write_before = '0;
   logic [7:0] read_before = '0;
+  logic [7:0] reset_before = '0;
   logic [4:0] history [UNITS];
   logic       started = 1'b0;
   logic       pass1_open = 1'b0;
@@ -76,7 +90,44 @@ module access_count (
     for (int unit = 0; unit < UNITS; unit++) begin
       history[unit] = '0;
     end
+    for (int macro = 0; macro < 8; macro++) begin
+      write_edges[macro] = 0;
+      read_edges[macro] = 0;
+      write_counted[macro] = 0;
+      read_counted[macro] = 0;
+      write_unknown[macro] = 0;
+      read_unknown[macro] = 0;
+    end
   end
+
+  // Rising edges that reach the macros' clock pins. A change to an unknown level is counted apart,
+  // since a gate passes such steps from power-up until the reset has set its enable.
+  for (genvar macro = 0; macro < 8; macro++) begin : g_pin
+    always @(posedge write_clock[macro]) begin
+      if (write_clock[macro] === 1'b1) write_edges[macro]++;
+      else write_unknown[macro]++;
+    end
+    always @(posedge read_clock[macro]) begin
+      if (read_clock[macro] === 1'b1) read_edges[macro]++;
+      else read_unknown[macro]++;
+    end
+  end
+
+  // The pin edges since the last falling edge of clk belong to the rising edge of clk in between,
+  // and so to the phase taken there. Counting here keeps clear of the race at the rising edge.
+  task automatic take_pin_edges();
+    for (int macro = 0; macro < 8; macro++) begin
+      if (write_edges[macro] - write_counted[macro] > 1 || read_edges[macro] - read_counted[macro] > 1) begin
+        $display("ACCESS FAIL macro %0d: more than one pin edge in a cycle at %0t", macro, $time);
+      end
+      write_received[phase][macro] += write_edges[macro] - write_counted[macro];
+      read_received[phase][macro] += read_edges[macro] - read_counted[macro];
+      write_counted[macro] = write_edges[macro];
+      read_counted[macro] = read_edges[macro];
+    end
+  endtask
+
+  always @(negedge clk) take_pin_edges();
 
   function automatic int window(int unit);
     if (unit < BANK) return 3;
@@ -122,17 +173,21 @@ module access_count (
 
     cycles[phase]++;
 
-    // memory ports: selected edges, and the edges a gate would pass
+    // Memory ports: selected edges, the edges a gate with one deselecting edge would pass, and
+    // the edges that the port clock rule expects, which adds the edge after each reset edge.
     write_now = ~write_select_n;
     read_now = ~read_select_n;
     for (int macro = 0; macro < 8; macro++) begin
       if (write_now[macro]) write_selected[phase][macro]++;
       if (write_now[macro] || write_before[macro]) write_gated[phase][macro]++;
+      if (write_now[macro] || write_before[macro] || reset_before[macro]) write_expected[phase][macro]++;
       if (read_now[macro]) read_selected[phase][macro]++;
       if (read_now[macro] || read_before[macro]) read_gated[phase][macro]++;
+      if (read_now[macro] || read_before[macro] || reset_before[macro]) read_expected[phase][macro]++;
     end
     write_before <= write_now;
     read_before <= read_now;
+    reset_before <= bank_reset;
 
     // units
     entering[FEED] = update_valid[0] | command_valid;
@@ -152,6 +207,12 @@ module access_count (
   end
 
   final begin
+    take_pin_edges();
+    $write("ACCESS unknown_pin_edges write");
+    for (int macro = 0; macro < 8; macro++) $write(" %0d", write_unknown[macro]);
+    $write(" read");
+    for (int macro = 0; macro < 8; macro++) $write(" %0d", read_unknown[macro]);
+    $write("\n");
     for (int index = 0; index < PHASES; index++) begin
       $write("ACCESS %s cycles %0d", phase_names[index], cycles[index]);
       $write(" write_selected");
@@ -162,6 +223,14 @@ module access_count (
       for (int macro = 0; macro < 8; macro++) $write(" %0d", read_selected[index][macro]);
       $write(" read_gated");
       for (int macro = 0; macro < 8; macro++) $write(" %0d", read_gated[index][macro]);
+      $write(" write_expected");
+      for (int macro = 0; macro < 8; macro++) $write(" %0d", write_expected[index][macro]);
+      $write(" write_received");
+      for (int macro = 0; macro < 8; macro++) $write(" %0d", write_received[index][macro]);
+      $write(" read_expected");
+      for (int macro = 0; macro < 8; macro++) $write(" %0d", read_expected[index][macro]);
+      $write(" read_received");
+      for (int macro = 0; macro < 8; macro++) $write(" %0d", read_received[index][macro]);
       $write(" units");
       for (int unit = 0; unit < UNITS; unit++) $write(" %0d", unit_active[index][unit]);
       $write("\n");
@@ -187,6 +256,16 @@ bind pembroke_dsc access_count u_access_count (
                     u_bank_r1_c1.u_memory.read_select_n, u_bank_r1_c0.u_memory.read_select_n,
                     u_bank_r0_c3.u_memory.read_select_n, u_bank_r0_c2.u_memory.read_select_n,
                     u_bank_r0_c1.u_memory.read_select_n, u_bank_r0_c0.u_memory.read_select_n}),
+  .write_clock    ({u_bank_r1_c3.u_memory.u_sram.clk0, u_bank_r1_c2.u_memory.u_sram.clk0,
+                    u_bank_r1_c1.u_memory.u_sram.clk0, u_bank_r1_c0.u_memory.u_sram.clk0,
+                    u_bank_r0_c3.u_memory.u_sram.clk0, u_bank_r0_c2.u_memory.u_sram.clk0,
+                    u_bank_r0_c1.u_memory.u_sram.clk0, u_bank_r0_c0.u_memory.u_sram.clk0}),
+  .read_clock     ({u_bank_r1_c3.u_memory.u_sram.clk1, u_bank_r1_c2.u_memory.u_sram.clk1,
+                    u_bank_r1_c1.u_memory.u_sram.clk1, u_bank_r1_c0.u_memory.u_sram.clk1,
+                    u_bank_r0_c3.u_memory.u_sram.clk1, u_bank_r0_c2.u_memory.u_sram.clk1,
+                    u_bank_r0_c1.u_memory.u_sram.clk1, u_bank_r0_c0.u_memory.u_sram.clk1}),
+  .bank_reset     ({u_bank_r1_c3.rst, u_bank_r1_c2.rst, u_bank_r1_c1.rst, u_bank_r1_c0.rst,
+                    u_bank_r0_c3.rst, u_bank_r0_c2.rst, u_bank_r0_c1.rst, u_bank_r0_c0.rst}),
   .update_valid   (upd_valid),
   .command_valid  (cmd_valid),
   .bank_valid     ({row1_valid, row0_valid}),
