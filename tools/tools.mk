@@ -502,7 +502,7 @@ access-counts: $(SIM)/files.f checks/access_count.sv checks/access_table.py
 	$(POPPY) sim --threads 4 -f $(SIM)/files.f checks/access_count.sv --top $(TOP)_tb $(ACCESS_RUN) +period_ns=$(PERIOD_NS) \
 	    > $(ACCESS)/run.log 2>&1 || { tail -20 $(ACCESS)/run.log; exit 1; }
 	@grep -q '^BENCH PASS' $(ACCESS)/run.log || { tail -20 $(ACCESS)/run.log; exit 1; }
-	python3 checks/access_table.py $(ACCESS)/run.log
+	python3 checks/access_table.py $(ACCESS)/run.log $(if $(filter compact,$(DERIVATIVE)),,--free-clocks)
 
 # Wrong memory port clock enables of the compact derivative's revision 2, each in a mutated copy of
 # its RTL, must fail the testbench with the memory wrapper's own message.
