@@ -515,3 +515,9 @@ gate-mutants: $(SIM)/files.f checks/gate_mutants.py $(GATE_MUTANT_LIST)
 	python3 checks/gate_mutants.py --rtl $(BUILD)/rtl --files $(SIM)/files.f --mutants $(GATE_MUTANT_LIST) \
 	    --out $(GATE_MUTANTS) --simulate '$(POPPY) sim --threads 4 -f {files} --top $(TOP)_tb +period_ns=$(PERIOD_NS)' \
 	    $(if $(GATE_MUTANTS_ONLY),--only $(GATE_MUTANTS_ONLY))
+
+# timing at the memories' ports of the final layout, each corner with its own extracted wires
+memory-paths: $(FLOW)/final/$(TOP).odb flow/memory_paths.tcl
+	@mkdir -p $(LOGS)
+	$(LAYPNR) flow/memory_paths.tcl > $(LOGS)/memory_paths.log 2>&1 || { tail -20 $(LOGS)/memory_paths.log; exit 1; }
+	@cat $(FLOW)/reports/memory_paths.txt
