@@ -70,6 +70,19 @@ foreach iterm [$root_net getITerms] {
         lappend sinks $iterm
     }
 }
+# A memory's clock gate clocks nothing but one clock pin of its macro, and belongs to that macro's
+# bank like the pin itself.
+proc memory_gate {inst} {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
 proc bank_of {inst} {
     if {[regexp {^([^.]+)\.} [$inst getName] -> bank] && [dict exists $::bank_sinks $bank]} {
         return $bank
@@ -79,7 +92,7 @@ proc bank_of {inst} {
 set bank_sinks [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && [regexp {^([^.]+)\.} [$inst getName] -> bank]} {
+    if {([[$inst getMaster] isBlock] || [memory_gate $inst]) && [regexp {^([^.]+)\.} [$inst getName] -> bank]} {
         dict set bank_sinks $bank {}
     }
 }
@@ -204,7 +217,7 @@ proc nearest_tap {x} {
 # its memory. It hangs on the branch of the nearest slice tap.
 set bank_taps [dict create]
 dict for {bank iterms} $bank_sinks {
-    set registers [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+    set registers [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] || [memory_gate [$iterm getInst]] ? [continue] : $iterm}}]
     lassign [centre_of $registers] x y
     set branch [lindex $taps [nearest_tap $x] 1]
     dict set bank_taps $bank [trunk_cell $tap_master clock_tap_$bank $x $y $branch]
@@ -306,12 +319,21 @@ set copies 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     lappend gated_nets $gated_net
+
+    # A memory's gate stands beside the macro's clock pin, and legalizing takes it out of the halo.
+    if {[memory_gate $gate]} {
+        place_at $gate [pin_xy [lindex [lmap iterm [$gated_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]]
+        continue
+    }
     lassign [pin_xy [$gate findITerm CLK]] gate_x gate_y
     set home [nearest_tap $gate_x]
     set groups [dict create]
+    # A gate of a bank keeps all its parts on the bank's own tap, whose tree the bank's other
+    # registers and its memory's gates share, so no part of a bank hangs on a slice tap.
+    set bank [bank_of $gate]
     foreach iterm [$gated_net getITerms] {
         if {![$iterm isOutputSignal]} {
-            dict lappend groups [nearest_tap [lindex [pin_xy $iterm] 0]] $iterm
+            dict lappend groups [expr {$bank ne "" ? $home : [nearest_tap [lindex [pin_xy $iterm] 0]]}] $iterm
         }
     }
     set parts {}
@@ -347,7 +369,7 @@ foreach gate $gates {
             foreach pin {GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            [$copy findITerm CLK] connect [lindex $taps $tap 2]
+            [$copy findITerm CLK] connect [expr {$bank ne "" ? [[$gate findITerm CLK] getNet] : [lindex $taps $tap 2]}]
             set net [odb::dbNet_create $block [$gate getName]_copy${index}_gclk]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
@@ -563,6 +585,18 @@ dict for {key pins} $branch_pins {
             dict set tap_gates $net [lsearch -all -inline -not -exact $gates $key]
         }
         puts "clock trunk: [$key getName] clocks no register and is left out of the balance"
+    }
+}
+
+# Where the macros' clock pins stay outside the balanced set, so do the gates that clock only them.
+if {!$clock_balance_macros} {
+    dict for {net gates} $tap_gates {
+        foreach gate $gates {
+            if {[memory_gate $gate]} {
+                dict unset branch_pins $gate
+                dict set tap_gates $net [lsearch -all -inline -not -exact [dict get $tap_gates $net] $gate]
+            }
+        }
     }
 }
 
