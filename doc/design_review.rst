@@ -369,3 +369,72 @@ fixed in the plan. The derivative's locked limits state the site and nothing loo
      - The loop budget of 1,200 um stands. The pin region may extend along the end channel; in the
        350.3 um channel the pins fit at 2.04 um within it.
      - placed and routed timing of the loop in run 21; the pin map of the integration notes
+
+Review of the derivative's power recovery
+-----------------------------------------
+
+The plan's section on the derivative's power recovery, its power limit, the memory's typical view
+and netlist, the locked memory model and the records of release 1.3 were read against ordinary
+operation, limits and mode changes, and the budgets. Each finding was checked against the kit's
+netlist of the memory, the interface specification and the workload case before it was fixed in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Id
+     - Failing case or figure
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The macro registers its chip select at the rising edge and builds its word-line and sense
+       enables from the inverted clock and that select. With a gate that passes only selected
+       edges, lane 0 reads word W of bank 1 at edge k, its next two updates go to other banks, so
+       ``clk1`` stops low with W's row open while port 0 writes W at k + 2. In the workload this
+       follows 5,071 of 16,384 pass-1 updates, and after sweep B's last read a row stays open
+       through the clears and all of pass 2. Neither the typical view nor the memory model shows it.
+     - serious
+     - Each port is also clocked at one deselecting edge after its last access: the gate's enable
+       is the select at the coming edge or at the edge before, from one flop per port. An
+       assertion in the memory wrapper checks in every testbench run that every selected edge is
+       followed by another and that no other edge reaches the macro outside scan shift.
+     - the wrapper's assertion in every bench run; ``make DERIVATIVE=compact gate-mutants`` (ten
+       wrong enables, all caught); ``make DERIVATIVE=compact access-counts`` (edges at the clock
+       pins against the rule, per phase); power in run 23
+   * - P2
+     - Gates on the classifiers in pass 1 and on the banks and lane feeds in pass 2, enabled by the
+       frame sequence: a pass-2 beat without ``sof`` sampled at edge 6 after reset is due east at
+       edge 11, but no pass is open, so the classifier stages are stopped and the east registers
+       load stale data. The order case fails the same way at record 649, and a bank gate off in
+       pass 2 drops the next frame's pass-1 updates that overlap it.
+     - serious
+     - Every unit gate is enabled by the valid bit of the beat or command entering its stage (a
+       bank command, a lane's update, the sweep's merge valid, a pass-2 beat, a response), never
+       by a data value or by the frame sequence.
+     - the locked testbench's ``reset``, ``order``, ``random_reset`` and ``hazards`` runs on
+       revision 2, in sign-off's bench and in the simulator
+   * - P3
+     - The 85 mW goal is an average over the workload. In sweep B all sixteen ports are clocked in
+       each cycle, so the tap draws about what revision 1 draws for 6.7 us a frame, and the four
+       taps' sweeps coincide.
+     - serious
+     - The plan states that 85 mW is a frame's energy over its time, with no power window in the
+       configuration, and the drop and current density are checked over sweep B's window as well.
+     - sign-off's power over the whole workload; ``make DERIVATIVE=compact check-current-sweep``
+       (run 22 on revision 1, run 23 on revision 2)
+   * - P4
+     - The access count named one sweep of about 520 cycles, but the turnaround holds sweep A (528
+       cycles, read only) and sweep B (524, read and clear).
+     - minor
+     - Text corrected. The estimate already used the right count.
+     - the per-phase table of run 22
+   * - P5
+     - With the power goal in the derivative's locked limits, release 1.3's commit fails the lock
+       check on that file, and its 111.7 mW fails the goal.
+     - minor
+     - Kept. The goal belongs to the derivative, whose requirements gained a power budget before
+       its tapeout, and revision 2 replaces revision 1 under the same name, as the grade's
+       revision 2 did. The README states what release 1.3's derivative gives at its commit now.
+     - README, Status; ``make signoff RELEASE=1``
