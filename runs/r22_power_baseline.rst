@@ -173,6 +173,39 @@ that margin rests on the workload's bank mix. The unit gates, with about 0.05 mW
 add 6.5 to 10.3 mW of margin, two thirds of it in the banks. The spare flops (1.2 mW) and the trunk
 (4.6 mW) are left as they are.
 
+The peak and the drop
+---------------------
+
+In sweep B every memory port is clocked in each cycle, so the tap draws its most there. ``make
+DERIVATIVE=compact check-current-sweep`` runs sign-off's power and drop over sweep B's window alone
+(123,860 to 130,578 ns of the workload run, cycles 9,661 to 10,185, taken from the sequencer's state
+in the simulator) with ``signoff/pembroke_dsc_compact_sweep.toml``. On run 21's final layout that
+window draws 113.3 mW (82.8 mW of it the macros) and drops 0.458% (8.24 mV), against 111.7 mW and
+0.448% over the whole run, since at 78 MHz the memories' free-running clocks already cost the same in
+every phase. The worst via4 carries 0.702 of its limit in both (VGND, one cut at the ring corner
+x = 155.9 um, y = 1,024.6 um), and the current density check passes.
+
+Run 21's drop analysis of the placed block read 0.81% (12.9 mV at 1.60 V), about twice sign-off's
+0.45% (8.07 mV at 1.80 V) on the routed one, although it counted less power: 65.5 mW, the macros at
+6 mW each and the cells at the slow corner with the tool's default activity. We ran the two analyses
+on the same inputs to find why. These were one-off scripts, not kept in the project:
+
+=================================================  =========  ==========  ==========
+analysis of run 21's final layout                  power mW   drop mV     drop
+=================================================  =========  ==========  ==========
+sign-off's script, as it ran                           112.0        8.07      0.45%
+the same with our source file in place of its pins     112.0        8.05      0.45%
+the router's solver, sign-off's instance powers        112.0       14.1       0.78%
+the same with the flow's slow corner loaded            112.0       19.9       1.10%
+the flow's own placed analysis (``ir-placed``)          65.5       12.9       0.81%
+the flow's analysis of the final layout                 96.7       17.1       1.07%
+=================================================  =========  ==========  ==========
+
+So the layout did not change the drop between placement and routing. The flow's solver gives 1.75
+times sign-off's drop for the same powers and sources, the slow corner's wire resistance another 1.4
+times, and its percentage is of 1.60 V, not 1.80 V. Against that it takes about 60% of sign-off's
+power. The placed figure therefore stays a safe early estimate, and the routed one is sign-off's.
+
 Not checked
 -----------
 
