@@ -161,7 +161,7 @@ ifeq ($(DERIVATIVE),)
 PIN_MAP_RUN ?= run 11 (commit b5496cb)
 PIN_MAP_DOC := doc/pin_map.rst
 else
-PIN_MAP_RUN ?= run 21 (commit 72d2a41)
+PIN_MAP_RUN ?= run 23 (commit b88d2cb)
 PIN_MAP_DOC := doc/pin_map_$(DERIVATIVE).rst
 endif
 
