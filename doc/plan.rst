@@ -490,3 +490,121 @@ registers wider than 150 um a gate copy of its own (``clock_gate_copy_span``), w
 copies in place of 71, and the balancing rounds then end at 0.118 ns at ss. It also has the
 grade's clock trim turned on, which stops at once when the rounds end within its 0.13 ns aim (run
 21).
+
+Power recovery in the compact derivative
+----------------------------------------
+
+The next stepping's supply plan allows each tap 85 mW at 78 MHz, averaged over a frame. The figure
+is sign-off's power of the final netlist with extracted parasitics at tt, over the whole workload run
+of the testbench (21,539 cycles at 12.82 ns, no power window), with the specification's 6 mW added
+for each memory. Revision 1 of the derivative draws 111.7 mW there (run 21), so revision 2 of the
+derivative closes the gap with clock gates in its RTL and nothing else changes at its ports. The
+gates are a patch of the derivative's own (``compact/power.patch``), applied after the two late
+changes to its copy of the RTL, so the base, the respin and the grade are built as released.
+
+Budget
+~~~~~~
+
+Run 22 splits run 21's figure. The memories take 82.7 mW: 48 mW are the specification's 6 mW a
+memory, which no design change moves, and 34.7 mW are their Liberty power. The typical view charges
+13.8 pJ for each rise and each fall of ``clk0`` and ``clk1`` whatever the chip selects do, so a
+free-running pin costs 2.15 mW at 78 MHz and the sixteen pins 34.5 mW. Only a stopped clock saves
+any of it. The cells take 29.0 mW: the clock tree 12.3 mW (4.6 mW of it the trunk), flops 11.3 mW
+and logic 5.3 mW.
+
+The workload runs the initial clear (534 cycles), pass 1 (8,192 beats), the turnaround (1,740
+cycles, with sweep A reading every word in 528 cycles and sweep B reading and clearing every word in
+524), pass 2 (8,192 beats) and 100 packet beats. A memory port works in every cycle of the clear and
+of the sweeps, in pass 1 only when a lane's bin falls in its bank, and never in pass 2. With one
+closing edge after each run of accesses (see below) port 0 is clocked in 19.3% of the cycles and
+port 1 in 16.4% (``make DERIVATIVE=compact access-counts``), which brings the memories' Liberty power
+to about 6.4 mW and the tap to about 83.5 mW. That leaves only 1.5 mW, and the margin rests on the
+workload's mix of banks, so the registers that idle most are gated as well. From the same counts
+the bank, lane-feed, merge, classifier and output registers need 28%, 45%, 5%, 38% and 39% of the
+edges, which run 22 puts at 6.5 to 10.3 mW of saving, and the tap at 73 to 77 mW.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory port has a clock gate inside the memory wrapper, behind the project's clock gate
+wrapper. The macro registers its chip select at the rising edge and builds its word-line and sense
+enables from the inverted clock and that registered select, so a port whose clock stopped low right
+after a selected edge would keep its row open, and a write through the other port, or a later
+clear, would meet it. Each port is therefore clocked at every edge where its select is active and at
+one closing edge after its last access: the gate's enable is the select at the coming edge or at the
+edge before, which takes one flop a port. Port 0's select is a register output. Port 1's is the
+command and a 9-bit address compare, which still leaves most of the cycle to the gate's latch. The
+bank reads ``dout1`` only in the cycle after a read, and the macro holds it while its clock stops.
+In scan shift the chip selects stay forced off and the gates' test enables, tied to ``scan_en``, let
+the clocks run. The "was selected" flops are set by reset, so a port selected at the reset's first
+edge still gets its closing edge, and no gate enable is unknown after reset.
+
+The gates stand beside their macro's clock pins and hang on the bank's own tap, and the macros' pins
+stay outside the balanced set at 78 MHz as in revision 1. The gate adds its delay to the macro's
+insertion. That costs the read data into the read register and the hold margin at the macro's inputs
+at ff, and gives the loop into ``din0`` and the other inputs more time:
+
+==================================  ============  ============
+Path, worst (``make memory-paths``)  Revision 1    Revision 2
+==================================  ============  ============
+loop into ``din0``, setup at ss      +3.334 ns     see run 23
+``dout1`` into the read register     +3.635 ns     see run 23
+hold at ``din0``, ``wmask0``, ff      +0.187 ns     see run 23
+hold at ``addr0``, ``csb0``, ff       +0.214 ns     see run 23
+hold at ``addr1``, ``csb1``, ff       +0.149 ns     see run 23
+==================================  ============  ============
+
+Idle units
+~~~~~~~~~~
+
+A pass-2 beat may arrive at any time, inside pass 1 or outside any pass, and must leave 5 cycles
+later, and a pass-1 beat of the next frame may arrive during the turnaround. So every unit gate is
+enabled by the valid bit of the beat or command entering its stage, never by a data value or by the
+frame sequence. The valid bits themselves, and every register that is reset, stay on the free clock.
+
+==========================================  ======  =========  =====================================
+Gate                                        Copies  Registers  Enable
+==========================================  ======  =========  =====================================
+bank fetch stage (``u_gate_fetch``)         8       15 each    a command enters the bank
+bank modify stage (``u_gate_modify``)       8       46 each    a read or write in the fetch stage
+bank forwarding entries (``u_gate_forward``)  8     64 each    an update in fetch or modify
+lane feed head (``u_gate_head``)            2       12 each    a command or update enters the lane
+lane feed stage of bank *b*                 8       12 each    that stage's command mask bit
+column merge (``u_gate``)                   4       34 each    the sweep's merge valid
+classifier first stage                      2       46 each    a pass-2 beat enters
+classifier second stage                     2       28 each    the first stage's valid
+east pass-2 stage (``u_gate_east``)         1       58         the second stage's valid
+output pixel registers                      1       56         the east stage's valid
+output response registers                   1       32         a response beat
+==========================================  ======  =========  =====================================
+
+Clock tree
+~~~~~~~~~~
+
+Revision 2 has 155 clock gates where revision 1 had 94. Most of the new ones are in the banks, whose
+registers line a macro's port-1 edge over about 680 um and reach round it into the port-0 channel,
+and the derivative's rule that splits a part wider than 150 um gives each bank gate four to six
+copies. Hung on the slice taps beside them, as other gates' copies are, those copies arrived up to
+0.25 ns apart and the rounds ended at 0.279 ns at ss (run 23a). A bank's gates and all their copies
+therefore stay on the bank's own tap, which also clocks the memory's port gates, and the rounds then
+end at 0.161 ns and the trim at 0.157 ns (run 23b). The last picoseconds come from a few leaves,
+such as one that a split at the median left with registers 440 um apart on both sides of a macro.
+Tighter trees below the gates, one gate a bank stage, a smaller split span and regrouping by the
+nearest part each came out worse (runs 23c to 23e and the attempts of run 23), and the skew at ss
+is listed as open.
+
+The gate copies cost clock power: the trunk and the taps' trees draw 5.0 mW (4.6 mW in revision 1),
+and the clock tree in all 13.1 mW against 12.3 mW, while the flops fall from 10.1 to 5.4 mW and the
+logic from 5.3 to 2.1 mW (run 23). Sizing down cells with large setup slack after routing was
+weighed on 23b's routed layout: the router's power recovery would resize 4,151 cells, which together
+draw 0.95 mW, and take the worst setup slack from +1.75 to +0.55 ns, so it could save a few tenths of
+a milliwatt for a new route of some 8,000 nets. It was not built.
+
+Peak and drop
+~~~~~~~~~~~~~
+
+The 85 mW is a frame's energy over its time. In sweep B every memory port is clocked in each cycle,
+so for 524 cycles, 6.7 us a frame, the tap draws about what revision 1 draws, and the four taps'
+sweeps coincide. The drop and the supply current density are therefore checked over sweep B's
+window as well as over the whole workload (``make DERIVATIVE=compact check-current-sweep``, with
+``signoff/pembroke_dsc_compact_sweep.toml``), and the integration notes give both draws.
