@@ -287,34 +287,53 @@ The compact derivative
 ----------------------
 
 The compact derivative is the block for the smaller site of the next full-mask stepping, built by
-``make DERIVATIVE=compact`` into ``build/compact/`` (run 21). It carries the respin's logic, so
-Change A and Change B are in every layer and its registers read as the respin's do. Its clock,
-modes, port budgets, constraints, supplies and cycle behaviour are the base's, and so are the
-signals on each edge and their order along it, which sign-off holds against base 1.1's DEF. What
-differs for the top:
+``make DERIVATIVE=compact`` into ``build/compact/``. Release 1.4 carries its revision 2 (run 23),
+which adds clock gates for power to revision 1 (run 21) and changes nothing at its ports. It
+carries the respin's logic, so Change A and Change B are in every layer and its registers read as
+the respin's do. Its clock, modes, port budgets, constraints, supplies and cycle behaviour are the
+base's, and so are the signals on each edge and their order along it, which sign-off holds against
+base 1.1's DEF. What differs for the top:
 
 ==============================  ==========================  ==========================
-Figure                          78 MHz base (run 11)        compact derivative (21)
+Figure                          78 MHz base (run 11)        compact derivative, rev. 2
+                                                            (run 23)
 ==============================  ==========================  ==========================
 die                             3,399.86 x 1,708.16 um      3,399.86 x 1,278.40 um
 signal pin pitch                4.76 um                     2.04 um
 ``clk`` pin, y                  849.66 um                   637.50 um
 met5 supply straps              62 ``VPWR``, 62 ``VGND``    46 ``VPWR``, 47 ``VGND``
-mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       3.99 / 2.23 / 1.50 ns
-skew at the registers, ss       0.116 ns                    0.121 ns
-clock to output, latest, ss     6.002 ns                    5.119 ns
-clock to output, earliest, ss   4.756 ns                    4.655 ns
-input setup, largest, ss        -1.596 ns                   -1.534 ns
-input hold, largest, ss         3.163 ns                    2.938 ns
-power at tt, workload           110.2 mW                    111.7 mW
+mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.27 / 2.38 / 1.59 ns
+skew at the registers, ss       0.116 ns                    0.156 ns (open, see README)
+clock to output, latest, ss     6.002 ns                    6.206 ns
+clock to output, earliest, ss   4.756 ns                    4.980 ns
+input setup, largest, ss        -1.596 ns                   -1.970 ns
+input hold, largest, ss         3.163 ns                    3.248 ns
+power at tt, workload           110.2 mW                    76.1 mW
+power at tt, sweep B            not measured                113.8 mW
 ==============================  ==========================  ==========================
 
 The pins stay on met3 on the west and east edges within the centre channel, now 350.3 um high
 between y = 463.1 and 813.4 um, with the clocks at its middle, so the top's wires to them must
 land at the derivative's own places. The straps keep the base's 27.2 um pitch and are fed at
 both ends, as for the base (``VPWR`` at y = 32.64 + 27.2 k um, ``VGND`` at y = 19.04 + 27.2 k um).
-The top takes the derivative's own Liberty views, SPEF and SDC (``make DERIVATIVE=compact views``),
-since its clock insertion is 0.07 to 0.16 ns earlier than the base's and its arcs differ. The
-memories' clock pins are outside the balanced set, as in the base, and spread by 0.094 ns at ss.
+The top takes the derivative's own Liberty views, SPEF and SDC (``make DERIVATIVE=compact views``).
+Revision 2's clock to output is about 1.1 ns later than revision 1's (5.119 ns latest at ss), and
+sign-off's port budgets, which count from the mean arrival at the registers, still pass, so views of
+revision 1 must not be used for it. The memories' clock pins are outside the balanced set, as in the base, and arrive
+through their port gates within 0.141 ns of each other at ss.
+
+Supply for the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply plan allows each tap 85 mW averaged over a frame. Revision 2 draws 76.1 mW at tt over
+the testbench's workload (sign-off's figure, the memories at the specification's 6 mW each plus their
+typical Liberty power), which is 42.3 mA at 1.80 V. The draw is not even over a frame: in sweep B
+every memory port is clocked in each cycle, and for those 524 cycles (6.7 us a frame) a tap draws
+113.8 mW, 63.2 mA (``make DERIVATIVE=compact check-current-sweep``). In pass 2 every memory port is
+stopped. The four taps' sweeps run together, so the chip's supply sees about 455 mW from the four
+blocks for 6.7 us each frame against an average of about 305 mW. Within the block the drop over
+sweep B is 0.464% (0.307% over the whole workload) and the busiest via4 carries 0.713 of its DC limit
+(0.476), both with the straps fed only at their ends. These figures rest on the memory's
+typical-only Liberty model and are estimates.
 
 .. include:: pin_map_compact.rst
