@@ -1,0 +1,149 @@
+Run 23: the compact derivative, revision 2 at 76 mW
+===================================================
+
+Revision 2 of the compact derivative adds the power patch (``compact/power.patch``, applied after
+both late changes) to the derivative's RTL: a clock gate on each memory port with one closing edge
+after each run of accesses, and gates on the bank, lane-feed, column-merge, classifier and output
+registers, each enabled by the valid bit that enters its stage. The floorplan, pins, grid, spares,
+scan and every setting of revision 1 are kept. Synthesis gives 24,801 cells with 155 clock gates
+(revision 1: 24,237 and 94). The layout was built five times (23a to 23e), each from the spares
+stage on, and 23b is kept: it gives sign-off's power of 76.1 mW over the workload, 35.5 mW under
+revision 1 and 8.9 mW under the goal, but its skew at ss stays 6 ps over the clock tree's bound.
+
+Attempts
+--------
+
+Every attempt has the same netlist and placement. What changed is how the clock tree stage hangs
+the new gates on the tree. Skew is at the registers at ss on the extracted wires: after the stage's
+own balancing on trial routes, after the balancing rounds on the routed layout, and after the trim.
+Power is sign-off's on the workload at tt.
+
+=====  ==========================================  ======  ===========  ========  =======  ========  ========
+Run    Tree                                        Copies  Tree stage   Rounds    Trim     Overflow  Power
+=====  ==========================================  ======  ===========  ========  =======  ========  ========
+23a    bank gates' copies on the slice taps        308     0.381 ns     0.279 ns  0.279    52        76.4 mW
+23b    every part of a bank's gates on its tap     301     0.292 ns     0.161 ns  0.157    59        76.1 mW
+23c    23b, bank gates split by count only         236     0.254 ns     0.200 ns  0.192    36        not run
+23d    23b, every leaf tree built to 0.06 ns       301     0.338 ns     0.235 ns  0.229    63        not run
+23e    23b, trees below the gates built to 0.06    301     0.311 ns     0.175 ns  0.169    93        not run
+=====  ==========================================  ======  ===========  ========  =======  ========  ========
+
+In 23a the bank gates' copies, split by the derivative's 150 um span, hung on the slice taps next to
+them while the gate itself stayed on the bank's tap, so one gate's copies arrived up to 0.25 ns
+apart (the modify stage of a bank from 4.337 to 4.550 ns). 23b keeps every part of a bank's gates on
+the bank's own tap, and that change is in the flow. The trims of 23c and 23d were stopped by hand
+after 28 and 5 rounds, when they no longer moved. Three more attempts were run from 23b's tree and
+are not kept: a split span of 120 um (417 copies, 0.293 ns after the trim), a regrouping that gave
+each register the part whose centre is nearest (281 copies, 0.309 ns), and the same with 0.06 ns
+trees below the gates (stopped in the tree stage at 0.499 ns). The trim was also run again on 23b's
+balanced layout with a wider window (0.145 ns), a longer net length (450 um), more register tries,
+a register reach of 450 um, 4 rows and a 300 um detour: the best, with the reach of 450 um, ends at
+0.155 ns, the others at 0.157 to 0.161 ns.
+
+23b's ends at ss are a spare flop on a leaf of bank r0_c3's tap (4.203 ns) and the modify stage of
+bank r1_c0 (4.359 ns). Eighteen of 7,446 registers lie outside the best 0.145 ns window. The late
+copy of r1_c0's modify gate drives a leaf 440 um long, whose driver sits in the west column channel
+between a write-mask register in the port-0 channel and a read register on the port-1 edge: the
+split at the median left them in one part of seven registers, which is under the two halves of four
+that a further split needs. Regrouping by the nearest part fixed that leaf but moved the balance
+elsewhere (0.309 ns). The tree stage's own balancing ends at 0.25 to 0.34 ns with the new gates,
+against 0.19 ns in revision 1, and the rounds after routing only resize cells, so the trim is left
+with the last few picoseconds and has no move for them (its detours find no free place beside the
+bank logic). The skew at ss is therefore listed (``clock_report_compact`` in ``signoff/pending``).
+
+Power
+-----
+
+Sign-off's power over the whole workload at tt, with the 8 x 6 mW of the specification, and run
+21's for revision 1 on the same workload. ``make DERIVATIVE=compact power-units`` splits the
+instance table.
+
+===========================  ==========  ==========
+mW at tt, workload           run 21      run 23b
+===========================  ==========  ==========
+macros, 8 x 6 mW                  48.00       48.00
+macros, Liberty                   34.74        6.33
+clock tree                        12.33       13.05
+flops                             10.10        5.44
+logic                              5.30        2.10
+spare flops on clock leaves        1.23        1.23
+total (sign-off's power_mw)      111.69       76.15
+===========================  ==========  ==========
+
+=================  ==========  ==========  ====================================================
+unit               run 21      run 23b     what changed
+=================  ==========  ==========  ====================================================
+banks (8)               44.13       11.20  port gates on the macros (34.74 to 6.33 mW); fetch,
+                                           modify and forwarding gates (flops 4.05 to 0.96,
+                                           logic 2.44 to 0.68, clock 2.91 to 3.23 mW)
+lane feeds (2)           1.28        0.90  head and bank-stage gates
+column merges (4)        2.01        0.16  merge gates on the sweep's merge valid
+classifiers (2)          0.87        0.51  first and second stage gates
+output path              0.77        0.43  ``u_output`` and the east pass-2 stage
+clock trunk              4.61        4.96  more gate copies on the taps (301 against 228)
+input stage              1.93        2.13  no gate; its clock leaves grew
+engine, sweep,           6.80        6.61  unchanged logic, its trees rebuilt
+marginal, config
+=================  ==========  ==========  ====================================================
+
+The port gates save 28.4 mW, close to run 22's estimate of 28.3 mW, and the cells draw 7.1 mW less
+(28.95 to 21.82 mW), net of the new gates and the larger tree, within run 22's estimate of 6.5 to
+10.3 mW for the unit gates. The port
+clocks were counted at the macros' pins per phase (``make DERIVATIVE=compact access-counts``): port
+0 is clocked in 19.3% of the cycles and port 1 in 16.4%, with 4 reset edges a port more in the
+initial clear.
+
+Over sweep B alone (``make DERIVATIVE=compact check-current-sweep``) the tap draws 113.8 mW (run 21:
+113.3 mW), the drop is 0.464% (0.458%) and the worst via4 carries 0.713 of its limit (0.702). Over
+the whole workload the drop is 0.307% (0.448%) and the worst via4 0.476 (0.692).
+
+Memory ports
+------------
+
+``make DERIVATIVE=compact memory-paths`` on the final layouts, each corner with its extracted wires:
+
+==================================  =============  ==============
+worst path                          run 21         run 23b
+==================================  =============  ==============
+port 0 gate enable, setup at ss     no gate        +9.293 ns
+port 1 gate enable, setup at ss     no gate        +5.696 ns
+loop into ``din0``, setup at ss      +3.334 ns      +2.176 ns
+``wmask0``, ``addr0``, ``csb0``      +8.906 ns      +9.656 ns
+``addr1``, ``csb1``                  +4.878 ns      +5.673 ns
+``dout1`` into the read register     +3.635 ns      +3.181 ns
+hold at ``din0``, ``wmask0``, ff      +0.187 ns      +0.167 ns
+hold at ``addr0``, ``csb0``, ff       +0.214 ns      +0.227 ns
+hold at ``addr1``, ``csb1``, ff       +0.149 ns      +0.166 ns
+hold at the gate enables, ff        no gate        +0.366 ns
+==================================  =============  ==============
+
+Hold at the macros' inputs stays above 0.16 ns, so the gates take their clock from the bank's tap
+and no delay cell was needed. The loop into ``din0`` lost 1.2 ns: its launch registers (the read
+register and the forwarding entries) now sit behind the modify and forwarding gates. The memories'
+clock pins arrive within 0.141 ns of each other at ss, 0.014 ns after the registers' mean.
+
+Clock tree
+----------
+
+``make DERIVATIVE=compact clock-report`` on 23b:
+
+=======  ===========================  ==========  ==================================
+corner   insertion, registers (ns)    skew (ns)   memories' clock pins (ns)
+=======  ===========================  ==========  ==================================
+ss       4.203 to 4.359, mean 4.269   0.156       4.201 to 4.343, spread 0.141
+tt       2.312 to 2.460, mean 2.379   0.148       2.344 to 2.419, spread 0.075
+ff       1.534 to 1.649, mean 1.594   0.116       1.565 to 1.616, spread 0.052
+=======  ===========================  ==========  ==================================
+
+Shift mode gives the same skew (0.156 ns at ss, 0.116 ns at ff). The bound is missed at ss by
+6 ps and is listed.
+
+Sizing down after routing
+-------------------------
+
+The router's power recovery was run on 23b's routed layout, with the clock tree and the spare cells
+held, to weigh the lever before building it as a stage. It resized 4,151 cells (inverters and
+buffers from drive 4 or 8 to 2, full adders and flops from drive 2 to 1) for 0.3% less cell area,
+took the worst setup slack from +1.749 to +0.552 ns and left hold at +0.114 ns. Those cells draw
+0.95 mW together in sign-off's table, so the saving is a few tenths of a milliwatt, for some 8,000
+nets routed again. The stage was not built.
