@@ -542,17 +542,18 @@ edge still gets its closing edge, and no gate enable is unknown after reset.
 The gates stand beside their macro's clock pins and hang on the bank's own tap, and the macros' pins
 stay outside the balanced set at 78 MHz as in revision 1. The gate adds its delay to the macro's
 insertion. That costs the read data into the read register and the hold margin at the macro's inputs
-at ff, and gives the loop into ``din0`` and the other inputs more time:
-
-==================================  ============  ============
-Path, worst (``make memory-paths``)  Revision 1    Revision 2
-==================================  ============  ============
-loop into ``din0``, setup at ss      +3.334 ns     see run 23
-``dout1`` into the read register     +3.635 ns     see run 23
-hold at ``din0``, ``wmask0``, ff      +0.187 ns     see run 23
-hold at ``addr0``, ``csb0``, ff       +0.214 ns     see run 23
-hold at ``addr1``, ``csb1``, ff       +0.149 ns     see run 23
-==================================  ============  ============
+at ff, and gives the other inputs more time. Hold at the macros' inputs stayed above 0.16 ns, so
+the gates take their clock from the bank's tap and no delay cell was needed. The loop into ``din0``
+lost 1.2 ns because its launch registers now sit behind the bank's gates:
+===================================  =========  =========
+Path, worst (``make memory-paths``)  Run 21     Run 23
+===================================  =========  =========
+loop into ``din0``, setup at ss      +3.334 ns  +2.176 ns
+``dout1`` into the read register     +3.635 ns  +3.181 ns
+hold at ``din0``, ``wmask0``, ff     +0.187 ns  +0.167 ns
+hold at ``addr0``, ``csb0``, ff      +0.214 ns  +0.227 ns
+hold at ``addr1``, ``csb1``, ff      +0.149 ns  +0.166 ns
+===================================  =========  =========
 
 Idle units
 ~~~~~~~~~~
@@ -561,22 +562,21 @@ A pass-2 beat may arrive at any time, inside pass 1 or outside any pass, and mus
 later, and a pass-1 beat of the next frame may arrive during the turnaround. So every unit gate is
 enabled by the valid bit of the beat or command entering its stage, never by a data value or by the
 frame sequence. The valid bits themselves, and every register that is reset, stay on the free clock.
-
-==========================================  ======  =========  =====================================
-Gate                                        Copies  Registers  Enable
-==========================================  ======  =========  =====================================
-bank fetch stage (``u_gate_fetch``)         8       15 each    a command enters the bank
-bank modify stage (``u_gate_modify``)       8       46 each    a read or write in the fetch stage
-bank forwarding entries (``u_gate_forward``)  8     64 each    an update in fetch or modify
-lane feed head (``u_gate_head``)            2       12 each    a command or update enters the lane
-lane feed stage of bank *b*                 8       12 each    that stage's command mask bit
-column merge (``u_gate``)                   4       34 each    the sweep's merge valid
-classifier first stage                      2       46 each    a pass-2 beat enters
-classifier second stage                     2       28 each    the first stage's valid
-east pass-2 stage (``u_gate_east``)         1       58         the second stage's valid
-output pixel registers                      1       56         the east stage's valid
-output response registers                   1       32         a response beat
-==========================================  ======  =========  =====================================
+============================================  ======  =========  ===================================
+Gate                                          Copies  Registers  Enable
+============================================  ======  =========  ===================================
+bank fetch stage (``u_gate_fetch``)           8       15 each    a command enters the bank
+bank modify stage (``u_gate_modify``)         8       46 each    a read or write in the fetch stage
+bank forwarding entries (``u_gate_forward``)  8       64 each    an update in fetch or modify
+lane feed head (``u_gate_head``)              2       12 each    a command or update enters the lane
+lane feed stage of bank *b*                   8       12 each    that stage's command mask bit
+column merge (``u_gate``)                     4       34 each    the sweep's merge valid
+classifier first stage                        2       46 each    a pass-2 beat enters
+classifier second stage                       2       28 each    the first stage's valid
+east pass-2 stage (``u_gate_east``)           1       58         the second stage's valid
+output pixel registers                        1       56         the east stage's valid
+output response registers                     1       32         a response beat
+============================================  ======  =========  ===================================
 
 Clock tree
 ~~~~~~~~~~

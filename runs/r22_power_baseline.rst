@@ -189,17 +189,16 @@ Run 21's drop analysis of the placed block read 0.81% (12.9 mV at 1.60 V), about
 0.45% (8.07 mV at 1.80 V) on the routed one, although it counted less power: 65.5 mW, the macros at
 6 mW each and the cells at the slow corner with the tool's default activity. We ran the two analyses
 on the same inputs to find why. These were one-off scripts, not kept in the project:
-
-=================================================  =========  ==========  ==========
-analysis of run 21's final layout                  power mW   drop mV     drop
-=================================================  =========  ==========  ==========
-sign-off's script, as it ran                           112.0        8.07      0.45%
-the same with our source file in place of its pins     112.0        8.05      0.45%
-the router's solver, sign-off's instance powers        112.0       14.1       0.78%
-the same with the flow's slow corner loaded            112.0       19.9       1.10%
-the flow's own placed analysis (``ir-placed``)          65.5       12.9       0.81%
-the flow's analysis of the final layout                 96.7       17.1       1.07%
-=================================================  =========  ==========  ==========
+==================================================  ========  =======  =====
+analysis of run 21's final layout                   power mW  drop mV  drop
+==================================================  ========  =======  =====
+sign-off's script, as it ran                        112.0     8.07     0.45%
+the same with our source file in place of its pins  112.0     8.05     0.45%
+the router's solver, sign-off's instance powers     112.0     14.1     0.78%
+the same with the flow's slow corner loaded         112.0     19.9     1.10%
+the flow's own placed analysis (``ir-placed``)      65.5      12.9     0.81%
+the flow's analysis of the final layout             96.7      17.1     1.07%
+==================================================  ========  =======  =====
 
 So the layout did not change the drop between placement and routing. The flow's solver gives 1.75
 times sign-off's drop for the same powers and sources, the slow corner's wire resistance another 1.4
