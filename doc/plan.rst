@@ -545,6 +545,7 @@ insertion. That costs the read data into the read register and the hold margin a
 at ff, and gives the other inputs more time. Hold at the macros' inputs stayed above 0.16 ns, so
 the gates take their clock from the bank's tap and no delay cell was needed. The loop into ``din0``
 lost 1.2 ns because its launch registers now sit behind the bank's gates:
+
 ===================================  =========  =========
 Path, worst (``make memory-paths``)  Run 21     Run 23
 ===================================  =========  =========
@@ -562,6 +563,7 @@ A pass-2 beat may arrive at any time, inside pass 1 or outside any pass, and mus
 later, and a pass-1 beat of the next frame may arrive during the turnaround. So every unit gate is
 enabled by the valid bit of the beat or command entering its stage, never by a data value or by the
 frame sequence. The valid bits themselves, and every register that is reset, stay on the free clock.
+
 ============================================  ======  =========  ===================================
 Gate                                          Copies  Registers  Enable
 ============================================  ======  =========  ===================================

@@ -59,6 +59,7 @@ lane feeds (shared)         18      0.000          0.000          0.000         
 physical                220487      0.000          0.000          0.000             0.000          0.000      0.000     0.000
 shared                     664      0.000          0.000          0.000             0.000          0.000      0.000     0.000
 all                     262739     34.738         12.331         10.099             5.297          0.000      1.228    63.693
+
 ======================  ======  =========  =============  =============  ================  =============  =========  ========
 
 =================  =====  =========  =============  =============  ================  =============  =========  ========
@@ -189,6 +190,7 @@ Run 21's drop analysis of the placed block read 0.81% (12.9 mV at 1.60 V), about
 0.45% (8.07 mV at 1.80 V) on the routed one, although it counted less power: 65.5 mW, the macros at
 6 mW each and the cells at the slow corner with the tool's default activity. We ran the two analyses
 on the same inputs to find why. These were one-off scripts, not kept in the project:
+
 ==================================================  ========  =======  =====
 analysis of run 21's final layout                   power mW  drop mV  drop
 ==================================================  ========  =======  =====
