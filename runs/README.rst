@@ -254,13 +254,36 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 466,679
      - 68,543
      - 42,273 (26,262 taps)
+   * - 22
+     - 59ac33a
+     - run 21's power split by unit and kind, memory accesses per phase, estimates; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 23
+     - b88d2cb
+     - the compact derivative's revision 2 (23b of five trees), whole sign-off
+     - +1.867 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - 59
+     - 0 router, 0 deck, with density
+     - 479,660
+     - 69,161
+     - 42,891 (26,262 taps)
 
 Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
 ``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
 ``r07_respin_base.rst``, ``r08_eco_a.rst``, ``r09_eco_b.rst``, ``r10_respin.rst``,
 ``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst``, ``r14_respin_11.rst``,
 ``r15_grade100_diagnosis.rst``, ``r16_grade100_clock.rst``, ``r17_grade100.rst``,
-``r18_grade100_trim.rst`` and ``r19_grade100_rev2.rst``.
+``r18_grade100_trim.rst``, ``r19_grade100_rev2.rst``, ``r20_compact_floorplan.rst``,
+``r21_compact.rst``, ``r22_power_baseline.rst`` and ``r23_compact_rev2.rst``.
 Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off

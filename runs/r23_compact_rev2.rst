@@ -5,8 +5,8 @@ Revision 2 of the compact derivative adds the power patch (``compact/power.patch
 both late changes) to the derivative's RTL: a clock gate on each memory port with one closing edge
 after each run of accesses, and gates on the bank, lane-feed, column-merge, classifier and output
 registers, each enabled by the valid bit that enters its stage. The floorplan, pins, grid, spares,
-scan and every setting of revision 1 are kept. Synthesis gives 24,801 cells with 155 clock gates
-(revision 1: 24,237 and 94). The layout was built five times (23a to 23e), each from the spares
+scan and every setting of revision 1 are kept. Synthesis gives 24,793 cells by sign-off's count,
+with 155 clock gates (revision 1: 24,237 and 94). The layout was built five times (23a to 23e), each from the spares
 stage on, and 23b is kept: it gives sign-off's power of 76.1 mW over the workload, 35.5 mW under
 revision 1 and 8.9 mW under the goal, but its skew at ss stays 6 ps over the clock tree's bound.
 
@@ -147,3 +147,58 @@ buffers from drive 4 or 8 to 2, full adders and flops from drive 2 to 1) for 0.3
 took the worst setup slack from +1.749 to +0.552 ns and left hold at +0.114 ns. Those cells draw
 0.95 mW together in sign-off's table, so the saving is a few tenths of a milliwatt, for some 8,000
 nets routed again. The stage was not built.
+
+Sign-off
+--------
+
+``make DERIVATIVE=compact signoff-run-pembroke_dsc_compact SIGNOFF_FLAGS=--record`` on 23b::
+
+    PASS  slack        36 of 36 items passed
+          setup/func/ss_100C_1v60 1.867 ns, u_bank_r1_c3.read_word[0]$_DFF_P_/Q to u_merge_c3.bin_lo[15]$_DFF_P_/D
+          output_setup/func/ss_100C_1v60 3.6087 ns, u_output.rsp_data[0]$_DFFE_PP_/Q to rsp_data[0]
+          hold/func/ff_n40C_1v95 0.10424 ns, u_marginal.g_entry[3].value[7]$_DFF_P_/Q to u_marginal.g_entry[23].value[16]$_DFF_P_/SCD
+    PASS  electrical   19 of 19 items passed
+          slew/func/ss_100C_1v60 0 pins over; worst clock_tap_u_bank_r0_c3/A 0.4932 ns (at most 0.5)
+    PASS  clocks       10 of 10 items passed
+          slew/func/tt_025C_1v80 132.5 ps (at most 150), u_bank_r0_c1.saturated$_DFF_P_/CLK
+    PASS  mutants      2 of 2 items passed
+          all 27 of 30 caught (2 set aside); control 18 of 20 caught
+    PASS  coverage     3 of 3 items passed
+          lines 100 %, 1195 of 1195; branches 98.973 %, 482 of 487
+    PASS  goals        8 of 8 items passed
+          power_mw 76.148 (at most 85); die_width_um 3399.9; die_height_um 1278.4
+    figures: power_mw=76.148 ir_drop_pct=0.307 synth_cells=24793 placed_cells=42891 utilisation_pct=64.89
+    SIGNOFF PASS pembroke_dsc-compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks on 23b: ``make -k DERIVATIVE=compact checks equivalence memory-paths views
+check-views`` gives SCAN PASS (8 chains of 930 to 931 flops), XSIM PASS, SPARES PASS (4.87% of
+instances, farthest cell 129.7 um from a complete group), CURRENT DENSITY PASS over the workload and
+over sweep B, the equivalence tool's EQUIVALENT with the derivative's own RTL (the respin's with the
+power patch), VIEWS PASS, and the clock report's FAIL at ss above. The pin map and the layout
+pictures (``doc/layout_compact.png``, ``doc/layout_compact_placed.png``) are revision 2's. ``make
+DERIVATIVE=compact gate-mutants`` catches all ten wrong port clock enables, and the bench, coverage
+and mutants of sign-off pass on the RTL with the wrapper's assertion in every run.
+
+Mutant survivors of sign-off's draw: 3 (the lane feed's head-mask reset value, which at the end of a
+reset sends one stray command to bank r0_c1 that the initial clear overwrites), 8 (the memory
+wrapper's "was selected" flops without reset, which only drops the 4 reset edges of each port in the
+initial clear, with the chip selects off; only the access count's comparison sees it, and no test of
+the locked testbench can), 16 (row 1's reset stuck off), 93 (a lost reset of ``full_scale_close``)
+and 109 (the sweep's first-segment flag). Survivor 8 changes only the memories' clock edges.
+
+Not checked
+-----------
+
+* Every power figure rests on the memory's typical-only Liberty model and is an estimate. Nothing
+  models a row left open, so the closing edge rests on the kit's netlist as read, on the wrapper's
+  assertion and on ``make DERIVATIVE=compact gate-mutants``.
+* The wrapper's stray-edge assertion can fire falsely from a random start before the reset reaches
+  the banks (seen once in a Verilator run with random initial values, seed 7). The testbench and
+  sign-off start from zeros and the simulator from unknowns, where it holds.
+* The skew at ss is 0.156 ns against 0.15 ns. Sign-off times every path with the arrivals as they
+  are, and its worst clock-pin slew at ss is 0.493 ns at bank r0_c3's tap input, within the 0.5 ns
+  limit with little room.
+* Global routing overflowed by 59 tracks before detailed routing (run 21: 36), on edges with free
+  tracks, and detailed routing left no violation.
+* The access counts and the power are for the workload case at seed 1 only.
+* The post-route size-down was estimated, not built.
