@@ -544,7 +544,8 @@ stay outside the balanced set at 78 MHz as in revision 1. The gate adds its dela
 insertion. That costs the read data into the read register and the hold margin at the macro's inputs
 at ff, and gives the other inputs more time. Hold at the macros' inputs stayed above 0.16 ns, so
 the gates take their clock from the bank's tap and no delay cell was needed. The loop into ``din0``
-lost 1.2 ns because its launch registers now sit behind the bank's gates:
+lost 1.2 ns but keeps +2.18 ns. Its worst path starts at a select register of the modify stage, which
+is reset and stays on the free clock, and the loss was not traced further:
 
 ===================================  =========  =========
 Path, worst (``make memory-paths``)  Run 21     Run 23

@@ -118,8 +118,9 @@ hold at the gate enables, ff        no gate        +0.366 ns
 ==================================  =============  ==============
 
 Hold at the macros' inputs stays above 0.16 ns, so the gates take their clock from the bank's tap
-and no delay cell was needed. The loop into ``din0`` lost 1.2 ns: its launch registers (the read
-register and the forwarding entries) now sit behind the modify and forwarding gates. The memories'
+and no delay cell was needed. The loop into ``din0`` lost 1.2 ns and keeps +2.18 ns. Its worst path
+starts at ``select_count`` of bank r0_c2's modify stage, a reset register on the free clock, and
+the loss was not traced further. The memories'
 clock pins arrive within 0.141 ns of each other at ss, 0.014 ns after the registers' mean.
 
 Clock tree
