@@ -87,6 +87,20 @@ engine, sweep,           6.80        6.61  unchanged logic, its trees rebuilt
 marginal, config
 =================  ==========  ==========  ====================================================
 
+Each group of gates against the power it saved, taken as its unit's power in run 21 less that in
+run 23b, so that the gates' own power and their trees are counted in:
+
+=======================================  =====  ===================  =====================================  ========
+gates                                    gates  registers            enable                                 saved mW
+=======================================  =====  ===================  =====================================  ========
+memory port gates (clk0, clk1)           16     16 macro clock pins  the select now or at the edge before   28.41
+bank fetch, modify and forwarding gates  24     1,000                a command, a read or write, an update  4.52
+lane feed head and bank-stage gates      10     120                  a command or update entering           0.38
+column merge gates                       4      136                  the sweep's merge valid                1.85
+classifier first and second stage gates  4      148                  a pass-2 beat entering the stage       0.37
+east pass-2 stage and output gates       3      146                  the stage's valid, a response          0.34
+=======================================  =====  ===================  =====================================  ========
+
 The port gates save 28.4 mW, close to run 22's estimate of 28.3 mW, and the cells draw 7.1 mW less
 (28.95 to 21.82 mW), net of the new gates and the larger tree, within run 22's estimate of 6.5 to
 10.3 mW for the unit gates. The port
