@@ -14,19 +14,22 @@ Attempts
 --------
 
 Every attempt has the same netlist and placement. What changed is how the clock tree stage hangs
-the new gates on the tree. Skew is at the registers at ss on the extracted wires: after the stage's
-own balancing on trial routes, after the balancing rounds on the routed layout, and after the trim.
-Power is sign-off's on the workload at tt.
+the new gates on the tree. Skew is at the registers at ss: after the stage's own balancing on trial
+routes, and on the extracted wires after the balancing rounds and after the trim. WNS is the flow's
+at ss after detailed routing, and power sign-off's on the workload at tt. Sign-off's power needs
+routed nets (on a placed layout its extraction found none), and the skew that separated the
+attempts is measured on the routed wires, so each attempt was judged on its routed layout, and the
+power was run on the two whose trees could close.
 
-=====  ==========================================  ======  ===========  ========  =======  ========  ========
-Run    Tree                                        Copies  Tree stage   Rounds    Trim     Overflow  Power
-=====  ==========================================  ======  ===========  ========  =======  ========  ========
-23a    bank gates' copies on the slice taps        308     0.381 ns     0.279 ns  0.279    52        76.4 mW
-23b    every part of a bank's gates on its tap     301     0.292 ns     0.161 ns  0.157    59        76.1 mW
-23c    23b, bank gates split by count only         236     0.254 ns     0.200 ns  0.192    36        not run
-23d    23b, every leaf tree built to 0.06 ns       301     0.338 ns     0.235 ns  0.229    63        not run
-23e    23b, trees below the gates built to 0.06    301     0.311 ns     0.175 ns  0.169    93        not run
-=====  ==========================================  ======  ===========  ========  =======  ========  ========
+===  ========================================  ======  ==========  ========  =====  ========  ==========  =======
+Run  Tree                                      Copies  Tree stage  Rounds    Trim   Overflow  WNS routed  Power
+===  ========================================  ======  ==========  ========  =====  ========  ==========  =======
+23a  bank gates' copies on the slice taps      308     0.381 ns    0.279 ns  0.279  52        +1.186 ns   76.4 mW
+23b  every part of a bank's gates on its tap   301     0.292 ns    0.161 ns  0.157  59        +1.784 ns   76.1 mW
+23c  23b, bank gates split by count only       236     0.254 ns    0.200 ns  0.192  36        +1.232 ns   not run
+23d  23b, every leaf tree built to 0.06 ns     301     0.338 ns    0.235 ns  0.229  63        +1.547 ns   not run
+23e  23b, trees below the gates built to 0.06  301     0.311 ns    0.175 ns  0.169  93        +1.796 ns   not run
+===  ========================================  ======  ==========  ========  =====  ========  ==========  =======
 
 In 23a the bank gates' copies, split by the derivative's 150 um span, hung on the slice taps next to
 them while the gate itself stayed on the bank's tap, so one gate's copies arrived up to 0.25 ns
@@ -217,4 +220,6 @@ Not checked
 * Global routing overflowed by 59 tracks before detailed routing (run 21: 36), on edges with free
   tracks, and detailed routing left no violation.
 * The access counts and the power are for the workload case at seed 1 only.
-* The post-route size-down was estimated, not built.
+* The post-route size-down was estimated, not built. The clock tree's leaf sizes were left to the
+  tree stage, the balancing rounds and the trim, which choose them for skew; no smaller leaves were
+  tried for power.
