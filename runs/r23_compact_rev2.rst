@@ -19,7 +19,7 @@ routes, and on the extracted wires after the balancing rounds and after the trim
 at ss after detailed routing, and power sign-off's on the workload at tt. Sign-off's power needs
 routed nets (on a placed layout its extraction found none), and the skew that separated the
 attempts is measured on the routed wires, so each attempt was judged on its routed layout, and the
-power was run on the two whose trees could close.
+power was run on the first two, 23a and 23b.
 
 ===  ========================================  ======  ==========  ========  =====  ========  ==========  =======
 Run  Tree                                      Copies  Tree stage  Rounds    Trim   Overflow  WNS routed  Power
