@@ -341,6 +341,46 @@ views                   written and read back for the base and the respin
 make signoff            "every step passed", in 104 minutes on 15 cores
 ======================  ==================================================================
 
+Release 1.4 run
+---------------
+
+Release 1.4 was built from a clean checkout of commit 9666c59 with an empty build folder by
+``make signoff RELEASE=1``, after the whole sign-off of the derivative's revision 2 with
+``--record`` (run 23). It rebuilt base 1.1, its respin, the grade's revision 2 and the derivative,
+the base's, the respin's and the grade's DEFs the same byte for byte as release 1.3's and the
+derivative's the same as run 23b's, then every layout's views, the grade's drop-in comparison, the
+project's checks on all six layouts, the derivative's equivalence, the respin's XOR, the six sign-off
+runs and the equivalence jobs. Nothing had to be repeated. The later commits change documents only.
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base, ``--release``     SIGNOFF PASS, the record check within its bars of run 11
+respin, ``--release``   SIGNOFF PASS, the record check within its bars of run 14
+grade, ``--release``    SIGNOFF PASS, the record check within its bars of run 19
+derivative,             SIGNOFF PASS, the record check within its bars of run 23, power_mw
+``--release``           76.148 against the goal of 85
+Change A, Change B      SIGNOFF PASS each
+XOR through li1         clean for Change A, Change B and the respin
+equivalence             EQUIVALENT for Change A, Change B, the respin and the derivative
+drop-in comparison      DROPIN PASS: the grade's outline, 153 pins and met5 straps match the
+                        base's
+own checks              pass on every layout (scan shift, four-state reset, spares, clock
+                        report, current density, and the derivative's current density over
+                        sweep B), but the derivative's clock report at ss (skew 0.156 ns
+                        against 0.15 ns), which is listed in ``signoff/pending``
+views                   written and read back for the base, the respin, the grade and the
+                        derivative
+make signoff            "failed: compact-checks", for that listed item alone, in 127 minutes
+                        on 15 cores
+======================  ==================================================================
+
+A first ``make signoff`` of this release's work, from a clean checkout of commit 7857fde (the new
+locked limits and nothing else), rebuilt base 1.1, its respin, the grade's revision 2 and the
+derivative's revision 1 byte for byte as released, and their views, drop-in comparison, XOR and
+project checks passed. It was stopped during its three sign-off runs, to free memory for the
+record run of revision 2, and its sign-offs are not counted here.
+
 Release 1.3 run
 ---------------
 
