@@ -35,10 +35,12 @@ In 23a the bank gates' copies, split by the derivative's 150 um span, hung on th
 them while the gate itself stayed on the bank's tap, so one gate's copies arrived up to 0.25 ns
 apart (the modify stage of a bank from 4.337 to 4.550 ns). 23b keeps every part of a bank's gates on
 the bank's own tap, and that change is in the flow. The trims of 23c and 23d were stopped by hand
-after 28 and 5 rounds, when they no longer moved. Three more attempts were run from 23b's settings
+after 28 and 5 rounds, when they no longer moved. Four more attempts were run from 23b's settings
 and are not kept: a split span of 120 um (417 copies, 0.293 ns after the trim), a regrouping that gave
-each register the part whose centre is nearest (281 copies, 0.309 ns), and the same with 0.06 ns
-trees below the gates (stopped in the tree stage at 0.499 ns). The trim was also run again on 23b's
+each register the part whose centre is nearest (281 copies, 0.309 ns), the same with 0.06 ns trees
+below the gates (stopped in the tree stage at 0.499 ns), and, after the release run, moving only the
+registers farther than the span from their part's centre to the nearest part (297 copies, 0.183 ns
+after 18 rounds of the trim, stopped by hand). The trim was also run again on 23b's
 balanced layout with a wider window (0.145 ns), a longer net length (450 um), more register tries,
 a register reach of 450 um, 4 rows and a 300 um detour. With the reach of 450 um, alone or with the
 rows and the detour, it ends at 0.155 ns, and the others at 0.157 to 0.161 ns. These were run by
