@@ -267,7 +267,7 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - not run
    * - 23
      - b88d2cb
-     - the compact derivative's revision 2 (23b of five trees), whole sign-off
+     - the compact derivative's revision 2 (23b of nine trees), whole sign-off
      - +1.867 (sign-off)
      - 0
      - +0.104 (sign-off)
