@@ -48,7 +48,7 @@ export FLOW_CONSTRAINTS := $(CONSTRAINTS)
 export FLOW_VARIANT := $(VARIANT)
 
 .PHONY: all ci synth cell-counts floorplan scan-chains global-place repair place timing congestion picture check-floorplan equivalence early bench-signoff clean-flow model-test check-constraints cases
-.PHONY: spares cts global-route route balance trim fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
+.PHONY: spares cts global-route route balance trim rebalance fill gds layout picture-routed views views-respin check-views check-views-respin pin-map summary signoff-layout
 
 .PHONY: check-current-sweep
 .PHONY: dropin-check signoff signoff-run signoff-run-grade signoff-run-compact grade-ci compact-ci unit-map congestion-map checks scan-sim xsim check-spares clock-report check-current sim sim-width4
@@ -133,6 +133,7 @@ global-route: $(FLOW)/8_global_route.odb
 route: $(FLOW)/9_route.odb
 balance: $(FLOW)/9_balance.odb
 trim: $(FLOW)/9_trim.odb
+rebalance: $(FLOW)/9_rebalance.odb
 fill: $(FLOW)/final/$(TOP).def
 gds: $(FLOW)/final/$(TOP).gds
 layout: gds summary

@@ -9,6 +9,15 @@ set_thread_count $threads
 set round_dir $::env(BALANCE_DIR)
 file mkdir $round_dir/reports $round_dir/spef
 
+# The second pass, after the trim, runs only where the settings ask for it.
+if {[info exists ::env(BALANCE_PASS)] && $::env(BALANCE_PASS) eq "rebalance" && !$clock_rebalance} {
+    set file [open $round_dir/stop w]
+    puts $file "the second pass is off"
+    close $file
+    puts "clock balance: stop, the second pass is off"
+    exit
+}
+
 # slow corner only, the layout from its DEF
 read_liberty $slow_lib
 read_liberty $sram_lib

@@ -770,6 +770,30 @@ proc leaf_slew {leaf} {
     return $slew
 }
 
+# Registers of a leaf that may go to another, the nearest to its driver first. Where
+# clock_trim_register_from_pins is set, only those within reach of that driver, and none from a
+# leaf that would be left with none.
+proc trade_pins {source target} {
+    lassign [inst_xy [driver_of $target]] target_x target_y
+    set pins {}
+    foreach pin [dict get $::leaf_pins $source] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $::tried "pin [$inst getName] [$target getName]"]} {
+            continue
+        }
+        lassign [inst_xy $inst] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$::clock_trim_register_from_pins && $distance > $::reach} {
+            continue
+        }
+        lappend pins [list $pin $distance]
+    }
+    if {$::clock_trim_register_from_pins && [llength [dict get $::leaf_pins $source]] < 2} {
+        return {}
+    }
+    return [lsort -integer -index 1 $pins]
+}
+
 set rewired [dict create]
 set rewired_pins [dict create]
 set pin_shift [dict create]
@@ -786,30 +810,39 @@ foreach entry $outside {
     lassign [inst_xy [driver_of $leaf]] leaf_x leaf_y
     set best {}
     set best_gain 0.0005
+    # The leaves to trade with: those whose drivers lie within reach of this leaf's driver, or,
+    # where clock_trim_register_from_pins is set, the clock_trim_register_leaves nearest of those
+    # with a register within reach of the driver of the leaf that would take it.
+    set trades {}
     foreach other [dict get $clocks [dict get $leaf_clock_of $leaf]] {
         if {$other eq $leaf || [dict exists $rewired $other]} {
             continue
         }
         lassign [inst_xy [driver_of $other]] other_x other_y
-        if {abs($other_x - $leaf_x) + abs($other_y - $leaf_y) > $reach} {
+        if {!$clock_trim_register_from_pins && abs($other_x - $leaf_x) + abs($other_y - $leaf_y) > $reach} {
             continue
         }
         # registers go from the later leaf to the earlier, the nearest to the earlier's driver first
         lassign [expr {$early ? [list $other $leaf] : [list $leaf $other]}] source target
-        lassign [inst_xy [driver_of $target]] target_x target_y
-        set pins {}
-        foreach pin [dict get $leaf_pins $source] {
-            set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {[[$inst getMaster] isBlock] || [dict exists $tried "pin [$inst getName] [$target getName]"]} {
-                continue
+        if {$clock_trim_register_from_pins} {
+            set pins [trade_pins $source $target]
+            if {[llength $pins]} {
+                lappend trades [list $source $target [lindex $pins 0 1]]
             }
-            lassign [inst_xy $inst] x y
-            lappend pins [list $pin [expr {abs($x - $target_x) + abs($y - $target_y)}]]
+        } else {
+            lappend trades [list $source $target 0]
         }
-        if {[llength $pins] < 2} {
+    }
+    if {$clock_trim_register_from_pins} {
+        set trades [lrange [lsort -integer -index 2 $trades] 0 [expr {$clock_trim_register_leaves - 1}]]
+    }
+    foreach trade $trades {
+        lassign $trade source target
+        set pins [trade_pins $source $target]
+        if {!$clock_trim_register_from_pins && [llength $pins] < 2} {
             continue
         }
-        foreach candidate [lrange [lsort -integer -index 1 $pins] 0 [expr {$clock_trim_register_tries - 1}]] {
+        foreach candidate [lrange $pins 0 [expr {$clock_trim_register_tries - 1}]] {
         set pin [lindex $candidate 0]
         set iterm [sta::sta_to_db_pin $pin]
         set before [dict create]

@@ -119,6 +119,15 @@ set clock_trim_detour_min 0.002
 set clock_trim_detour_scales {0.5 1.0 1.5 2.0 3.0}
 set clock_trim_register_reach 200.0
 set clock_trim_register_tries 3
+# Where clock_trim_register_from_pins is 1, the reach counts from the register to the driver of
+# the leaf that takes it, and the clock_trim_register_leaves nearest leaves are tried; otherwise it
+# counts between the two leaves' drivers (the grade's trim).
+set clock_trim_register_from_pins 0
+set clock_trim_register_leaves 4
+
+# Where clock_rebalance is 1, the balancing rounds run a second time on the trimmed layout (stage
+# 9_rebalance). Otherwise the trimmed layout goes on to fill as it is.
+set clock_rebalance 0
 set clock_trim_detour_slew 0.02
 set clock_trim_inset 0.003
 set clock_trim_masters {

@@ -11,3 +11,11 @@ set clock_gate_copy_span 150
 # slice tap clocks 757 registers, and its leaves were slowed by whole cells on trial routes. The
 # trim after the rounds makes the finer moves.
 set clock_trim 1
+# A late register at the far end of a long leaf had no early leaf of its clock within reach of its
+# leaf's driver, though one ran beside the register itself (run 23b): the reach counts from the
+# register to the driver of the leaf that would take it.
+set clock_trim_register_from_pins 1
+# Once the trim had moved that register, the two ends were leaves that the balancing rounds can
+# resize, but the rounds had already stopped on the leaf that it left: they run again after the
+# trim.
+set clock_rebalance 1

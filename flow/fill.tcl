@@ -1,6 +1,6 @@
 # Filler cells and supply connections, and the final database, DEF and netlist for sign-off
 
-set start_stage 9_trim
+set start_stage 9_rebalance
 set ::clock_tree_built 1
 set parasitics none
 source flow/load.tcl
