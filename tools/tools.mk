@@ -199,7 +199,31 @@ $(FLOW)/9_trim.odb: $(STAMPS)/trim.sum
 	@echo $$(( $$(date +%s) - $$(cat $(LOGS)/trim.began) )) > $(LOGS)/trim.seconds
 	@grep -h '^kept\|^clock trim\|^stage:' $(LOGS)/trim_save.log
 
-$(STAMPS)/fill.sum: flow/fill.tcl $(ROUTE_INPUTS) $(FLOW)/9_trim.odb FORCE
+# The balancing rounds again on the trimmed layout, where the settings ask for them; otherwise the
+# first round stops at once and the trimmed layout goes on unchanged.
+$(STAMPS)/rebalance.sum: $(BALANCE_INPUTS) $(ROUTE_INPUTS) $(FLOW)/9_trim.odb FORCE
+	$(stamp)
+
+$(FLOW)/9_rebalance.odb: $(STAMPS)/rebalance.sum
+	@rm -rf $(FLOW)/rebalance && mkdir -p $(FLOW)/rebalance $(LOGS)
+	@date +%s > $(LOGS)/rebalance.began
+	@layout=$(FLOW)/9_trim.def; \
+	for round in $$(seq 1 20); do \
+	    dir=$(FLOW)/rebalance/round_$$round; \
+	    mkdir -p $$dir; \
+	    BALANCE_PASS=rebalance BALANCE_ROUND=$$round BALANCE_DEF=$$layout BALANCE_DIR=$$dir $(LAYPNR) flow/clock_balance.tcl > $$dir/balance.log 2>&1 \
+	        || { tail -40 $$dir/balance.log; exit 1; }; \
+	    grep -h '^clock balance: \(round\|stop\)\|^held route: round' $$dir/balance.log; \
+	    if [ -f $$dir/stop ]; then break; fi; \
+	    python3 flow/eco_splice.py $$dir/patched.def $$dir/routed_nets.def $$dir/reports/nets.txt $$dir/spliced.def || exit 1; \
+	    layout=$$dir/spliced.def; \
+	done; \
+	test -f $$dir/stop || { echo "clock balance: no round stopped"; exit 1; }
+	BALANCE_PASS=rebalance $(LAYPNR) flow/clock_balance_save.tcl > $(LOGS)/rebalance_save.log 2>&1 || { tail -40 $(LOGS)/rebalance_save.log; exit 1; }
+	@echo $$(( $$(date +%s) - $$(cat $(LOGS)/rebalance.began) )) > $(LOGS)/rebalance.seconds
+	@grep -h '^kept\|^clock balance\|^stage:' $(LOGS)/rebalance_save.log
+
+$(STAMPS)/fill.sum: flow/fill.tcl $(ROUTE_INPUTS) $(FLOW)/9_rebalance.odb FORCE
 	$(stamp)
 
 $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).odb $(FLOW)/final/$(TOP).v &: $(STAMPS)/fill.sum
