@@ -276,6 +276,18 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 479,660
      - 69,161
      - 42,891 (26,262 taps)
+   * - 24
+     - e1f0dd9
+     - the compact derivative's revision 2 again, with the trim's register reach counted from the
+       register and a second balancing after the trim (24c of three), whole sign-off
+     - +1.867 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 59
+     - 0 router, 0 deck, with density
+     - 479,645
+     - 69,161
+     - 42,891 (26,262 taps)
 
 Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
 ``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
@@ -283,7 +295,8 @@ Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_sign
 ``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst``, ``r14_respin_11.rst``,
 ``r15_grade100_diagnosis.rst``, ``r16_grade100_clock.rst``, ``r17_grade100.rst``,
 ``r18_grade100_trim.rst``, ``r19_grade100_rev2.rst``, ``r20_compact_floorplan.rst``,
-``r21_compact.rst``, ``r22_power_baseline.rst`` and ``r23_compact_rev2.rst``.
+``r21_compact.rst``, ``r22_power_baseline.rst``, ``r23_compact_rev2.rst`` and
+``r24_compact_skew.rst``.
 Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off

@@ -32,18 +32,18 @@ pembroke_dsc-100,wire_length_um,1.99739e+06
 pembroke_dsc-compact,bench_latency_cycles,5
 pembroke_dsc-compact,bench_pairs_per_cycle,2
 pembroke_dsc-compact,bench_turnaround_cycles,1740
-pembroke_dsc-compact,cell_area_um2,479660
+pembroke_dsc-compact,cell_area_um2,479645
 pembroke_dsc-compact,core_area_um2,4.29773e+06
 pembroke_dsc-compact,die_area_um2,4.34638e+06
 pembroke_dsc-compact,excepted_endpoints,0
 pembroke_dsc-compact,exceptions,2
-pembroke_dsc-compact,hold_slack_ns,0.104241
+pembroke_dsc-compact,hold_slack_ns,0.110966
 pembroke_dsc-compact,period_ns,12.82
-pembroke_dsc-compact,power_mw,76.1476
-pembroke_dsc-compact,setup_slack_ns,1.86702
+pembroke_dsc-compact,power_mw,76.138
+pembroke_dsc-compact,setup_slack_ns,1.86697
 pembroke_dsc-compact,synth_cells,24793
 pembroke_dsc-compact,timed_endpoints,30976
-pembroke_dsc-compact,wire_length_um,2.59113e+06
+pembroke_dsc-compact,wire_length_um,2.59058e+06
 pembroke_dsc-eco_a,bench_latency_cycles,5
 pembroke_dsc-eco_a,bench_pairs_per_cycle,2
 pembroke_dsc-eco_a,bench_turnaround_cycles,1740
