@@ -423,7 +423,7 @@ plan.
      - The plan states that 85 mW is a frame's energy over its time, with no power window in the
        configuration, and the drop and current density are checked over sweep B's window as well.
      - sign-off's power over the whole workload; ``make DERIVATIVE=compact check-current-sweep``
-       (run 22 on revision 1, run 23 on revision 2)
+       (run 22 on revision 1, runs 23 and 24 on revision 2)
    * - P4
      - The access count named one sweep of about 520 cycles, but the turnaround holds sweep A (528
        cycles, read only) and sweep B (524, read and clear).

@@ -287,7 +287,7 @@ The compact derivative
 ----------------------
 
 The compact derivative is the block for the smaller site of the next full-mask stepping, built by
-``make DERIVATIVE=compact`` into ``build/compact/``. Release 1.4 carries its revision 2 (run 23),
+``make DERIVATIVE=compact`` into ``build/compact/``. Release 1.4 carries its revision 2 (run 24),
 which adds clock gates for power to revision 1 (run 21) and changes nothing at its ports. It
 carries the respin's logic, so Change A and Change B are in every layer and its registers read as
 the respin's do. Its clock, modes, port budgets, constraints, supplies and cycle behaviour are the
@@ -296,18 +296,18 @@ base 1.1's DEF. What differs for the top:
 
 ==============================  ==========================  ==========================
 Figure                          78 MHz base (run 11)        compact derivative, rev. 2
-                                                            (run 23)
+                                                            (run 24)
 ==============================  ==========================  ==========================
 die                             3,399.86 x 1,708.16 um      3,399.86 x 1,278.40 um
 signal pin pitch                4.76 um                     2.04 um
 ``clk`` pin, y                  849.66 um                   637.50 um
 met5 supply straps              62 ``VPWR``, 62 ``VGND``    46 ``VPWR``, 47 ``VGND``
-mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.27 / 2.38 / 1.59 ns
-skew at the registers, ss       0.116 ns                    0.156 ns (open, see README)
-clock to output, latest, ss     6.002 ns                    6.206 ns
-clock to output, earliest, ss   4.756 ns                    4.980 ns
-input setup, largest, ss        -1.596 ns                   -1.970 ns
-input hold, largest, ss         3.163 ns                    3.248 ns
+mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.27 / 2.38 / 1.60 ns
+skew at the registers, ss       0.116 ns                    0.144 ns
+clock to output, latest, ss     6.002 ns                    6.208 ns
+clock to output, earliest, ss   4.756 ns                    4.981 ns
+input setup, largest, ss        -1.596 ns                   -2.023 ns
+input hold, largest, ss         3.163 ns                    3.307 ns
 power at tt, workload           110.2 mW                    76.1 mW
 power at tt, sweep B            not measured                113.8 mW
 ==============================  ==========================  ==========================
@@ -320,7 +320,7 @@ The top takes the derivative's own Liberty views, SPEF and SDC (``make DERIVATIV
 Revision 2's clock to output is about 1.1 ns later than revision 1's (5.119 ns latest at ss), and
 sign-off's port budgets, which count from the mean arrival at the registers, still pass, so views of
 revision 1 must not be used for it. The memories' clock pins are outside the balanced set, as in the base, and arrive
-through their port gates within 0.141 ns of each other at ss.
+through their port gates within 0.152 ns of each other at ss.
 
 Supply for the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -593,15 +593,24 @@ therefore stay on the bank's own tap, which also clocks the memory's port gates,
 end at 0.161 ns and the trim at 0.157 ns (run 23b). The last picoseconds come from a few leaves,
 such as one that a split at the median left with registers 440 um apart on both sides of a macro.
 Tighter trees below the gates, one gate a bank stage, a smaller split span and regrouping by the
-nearest part each came out worse (runs 23c to 23e and the attempts of run 23), and the skew at ss
-is listed as open.
+nearest part each came out worse (runs 23c to 23e and the attempts of run 23), and so did keeping a
+bank gate's registers on either side of a memory in copies of their own (run 24a). What held the
+last rounds was that leaf: the balancing rounds stopped on it, since no resize makes it earlier,
+and the trim could not move its register to the copy that runs beside it, because the trim measured
+its reach between the two leaves' drivers. The derivative's trim now measures the reach from the
+register to the driver of the leaf that takes it, and the balancing rounds run a second time after
+the trim, when the ends are leaves that a resize can move. The skew at ss is then 0.144 ns, with
+0.133 ns at tt and 0.106 ns at ff (run 24).
 
 The gate copies cost clock power: the trunk and the taps' trees draw 5.0 mW (4.6 mW in revision 1),
 and the clock tree in all 13.1 mW against 12.3 mW, while the flops fall from 10.1 to 5.4 mW and the
 logic from 5.3 to 2.1 mW (run 23). Sizing down cells with large setup slack after routing was
 weighed on 23b's routed layout: the router's power recovery would resize 4,151 cells, which together
 draw 0.95 mW, and take the worst setup slack from +1.75 to +0.55 ns, so it could save a few tenths of
-a milliwatt for a new route of some 8,000 nets. It was not built.
+a milliwatt for a new route of some 8,000 nets. Built as a stage after the second balancing (run
+24), it resized 3,007 cells and drew 0.34 mW more than without it, since the nets that it routed
+again loaded the clock trunk through their coupling and the skew at ss rose to 0.265 ns; a form
+that held the nets near the trunk did not route. It is not part of the flow.
 
 Peak and drop
 ~~~~~~~~~~~~~
