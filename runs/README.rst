@@ -357,13 +357,48 @@ make signoff            "every step passed", in 104 minutes on 15 cores
 Release 1.4 run
 ---------------
 
-Release 1.4 was built from a clean checkout of commit 9666c59 with an empty build folder by
+Release 1.4 was built from a clean checkout of commit 471fccd with an empty build folder by
+``make signoff RELEASE=1``, after the whole sign-off of the derivative's revision 2 with
+``--record`` (run 24). It rebuilt base 1.1, its respin, the grade's revision 2 and the derivative:
+the DEFs of base 1.1 (sha256 42ae9d73...), the respin (4e6db632...), Change A (23342cc4...),
+Change B (e8600353...) and the grade (382d40b5...) the same byte for byte as in release 1.3, and the
+derivative's (a2840d08...) the same as run 24c's. Then came every layout's views, the grade's drop-in
+comparison, the project's checks on all six layouts, the derivative's equivalence, the respin's XOR,
+the six sign-off runs and the equivalence jobs. Nothing had to be repeated. The later commits change
+documents only.
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base, ``--release``     SIGNOFF PASS, the record check within its bars of run 11
+respin, ``--release``   SIGNOFF PASS, the record check within its bars of run 14
+grade, ``--release``    SIGNOFF PASS, the record check within its bars of run 19
+derivative,             SIGNOFF PASS, the record check within its bars of run 24, power_mw
+``--release``           76.138 against the goal of 85
+Change A, Change B      SIGNOFF PASS each
+XOR through li1         clean for Change A, Change B and the respin
+equivalence             EQUIVALENT for Change A, Change B, the respin and the derivative
+drop-in comparison      DROPIN PASS: the grade's outline, 153 pins and met5 straps match the
+                        base's
+own checks              pass on every layout: scan shift, four-state reset, spares, clock
+                        report (the derivative 0.144 ns at ss), current density, and the
+                        derivative's current density over sweep B
+views                   written and read back for the base, the respin, the grade and the
+                        derivative
+make signoff            "every step passed", in 110 minutes on 15 cores
+======================  ==================================================================
+
+First build of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was first built from a clean checkout of commit 9666c59 with an empty build folder by
 ``make signoff RELEASE=1``, after the whole sign-off of the derivative's revision 2 with
 ``--record`` (run 23). It rebuilt base 1.1, its respin, the grade's revision 2 and the derivative,
 the base's, the respin's and the grade's DEFs the same byte for byte as release 1.3's and the
 derivative's the same as run 23b's, then every layout's views, the grade's drop-in comparison, the
 project's checks on all six layouts, the derivative's equivalence, the respin's XOR, the six sign-off
-runs and the equivalence jobs. Nothing had to be repeated. The later commits change documents only.
+runs and the equivalence jobs. Nothing had to be repeated. Run 24 then changed the derivative's
+clock stages, and the release was built again (above).
 
 ======================  ==================================================================
 Step                    Result in the release checkout
