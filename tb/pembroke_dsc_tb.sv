@@ -323,8 +323,26 @@ module pembroke_dsc_tb;
     last_accepted = -1000;
     pass1_open = 1'b0;
     output_open = 1'b0;
-    pixel_hold_valid = 1'b0;
-    response_hold_valid = 1'b0;
+  endfunction
+
+  // Reset clears the sof and eof outputs, and every other east output keeps its last value.
+  function automatic void check_reset_hold(int edge_index);
+    logic [57:0] pixel_now;
+    pixel_now = pixel_outputs();
+    if ({px_out_sof, px_out_eof, rsp_sof, rsp_eof} !== 4'b0000) begin
+      report_error($sformatf("edge %0d: px_out sof %b eof %b rsp sof %b eof %b not cleared in reset",
+                             edge_index, px_out_sof, px_out_eof, rsp_sof, rsp_eof));
+    end
+    if (pixel_hold_valid && pixel_now[55:0] !== pixel_hold[55:0]) begin
+      report_error($sformatf("edge %0d: px_out data outputs changed in reset", edge_index));
+    end
+    if (response_hold_valid && rsp_data !== response_hold[31:0]) begin
+      report_error($sformatf("edge %0d: rsp_data changed from %h to %h in reset", edge_index, response_hold[31:0], rsp_data));
+    end
+    pixel_hold = {2'b00, pixel_now[55:0]};
+    pixel_hold_valid = 1'b1;
+    response_hold = {2'b00, rsp_data};
+    response_hold_valid = 1'b1;
   endfunction
 
   function automatic void check_unknown(int edge_index);
@@ -711,6 +729,7 @@ module pembroke_dsc_tb;
       if (px_out_valid !== 1'b0 || rsp_valid !== 1'b0) begin
         report_error($sformatf("edge %0d: px_out_valid %b rsp_valid %b while in reset", edge_index, px_out_valid, rsp_valid));
       end
+      check_reset_hold(edge_index);
       return;
     end
     check_pixels(edge_index);
