@@ -1,4 +1,4 @@
-// East port registers; outputs hold their last beat while valid is low
+// East port registers; outputs hold their last beat while valid is low and through reset
 module dsc_output (
   input  logic        clk,
   input  logic        rst,
@@ -44,6 +44,14 @@ module dsc_output (
   output logic [31:0] rsp_data
 );
 
+  logic pixel_load;
+  logic response_load;
+
+  // The data loads are held off in reset because the valid bits entering here still carry the
+  // beat in flight at the edge where reset takes hold.
+  assign pixel_load = beat_valid & ~rst;
+  assign response_load = response_valid & ~rst;
+
   // pixel result marks
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,7 +69,7 @@ module dsc_output (
 
   // pixel result data
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (pixel_load) begin
       px_out_ref0 <= beat_ref0;
       px_out_test0 <= beat_test0;
       px_out_seg0 <= beat_seg0;
@@ -92,7 +100,7 @@ module dsc_output (
 
   // response data
   always_ff @(posedge clk) begin
-    if (response_valid) begin
+    if (response_load) begin
       rsp_data <= response_data;
     end
   end
