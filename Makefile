@@ -43,6 +43,28 @@ VARIANT :=
 endif
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FLOW := $(BUILD)/flow
+
+# The released layouts were built from the RTL as it was before the east port registers held
+# through reset. make rebuilds their databases from a copy of the RTL that the patch of frozen/
+# takes back to that source, and the reset-hold change then goes onto each routed database in metal
+# (flow/eco_hold.tcl). FLOW_RTL_FILES are the files that the flow synthesizes.
+ifneq ($(DERIVATIVE),)
+FROZEN_PATCH := frozen/$(DERIVATIVE).patch
+else
+FROZEN_PATCH := frozen/base.patch
+endif
+FROZEN_RTL := $(BUILD)/rtl_frozen
+FLOW_RTL_FILES := $(addprefix $(FROZEN_RTL)/,$(notdir $(RTL_FILES)))
+
+$(FROZEN_RTL).stamp: $(FROZEN_PATCH) $(RTL_FILES)
+	@rm -rf $(FROZEN_RTL) $(BUILD)/freezing && mkdir -p $(BUILD)/freezing/rtl
+	@cp $(RTL_FILES) $(BUILD)/freezing/rtl/
+	@echo "frozen rtl: patch -p1 < $(FROZEN_PATCH)"
+	@patch --no-backup-if-mismatch --fuzz=0 --quiet -p1 -d $(BUILD)/freezing < $(FROZEN_PATCH)
+	@mv $(BUILD)/freezing/rtl $(FROZEN_RTL) && rm -rf $(BUILD)/freezing
+	@touch $@
+
+$(FLOW_RTL_FILES): $(FROZEN_RTL).stamp ;
 export FLOW_BUILD := $(FLOW)
 export FLOW_CONSTRAINTS := $(CONSTRAINTS)
 export FLOW_VARIANT := $(VARIANT)
@@ -75,19 +97,31 @@ grade-ci:
 compact-ci:
 	$(MAKE) DERIVATIVE=compact place check-constraints check-floorplan early
 
-# The project's own checks run on the final layout, or on an earlier stage named on the command
-# line. A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
+# The delivered layout: the routed database after the reset-hold change
+ECO := $(BUILD)/eco
+HOLD := $(ECO)/hold
+LAYOUT := $(HOLD)/final
+
+# The project's own checks run on the delivered layout, or on a stage named on the command line.
+# A stage before the spare cells goes with CHECK_CHAINS=$(FLOW)/scan_chains.txt.
 CHECKS := $(BUILD)/checks
-CHECK_NETLIST ?= $(FLOW)/final/$(TOP).v
-CHECK_DEF ?= $(FLOW)/final/$(TOP).def
-CHECK_ODB ?= $(FLOW)/final/$(TOP).odb
+CHECK_NETLIST ?= $(LAYOUT)/$(TOP).v
+CHECK_DEF ?= $(LAYOUT)/$(TOP).def
+CHECK_ODB ?= $(LAYOUT)/$(TOP).odb
 CHECK_CHAINS ?= $(FLOW)/scan_chains_spares.txt
 
-# The respin. The base RTL stays as it is, and each change is a patch in eco/ that make applies to a
-# copy of rtl/ in $(ECO)/rtl_VARIANT: Change A, Change B, and both for the respin, A first. A patch
-# must apply exactly, without fuzz.
-ECO := build/eco
+# The respin. Each late change is a patch in eco/ that make applies to a copy of rtl/ in
+# $(ECO)/rtl_VARIANT: Change A, Change B, and both for the respin, A first. A patch must apply
+# exactly, without fuzz. The respin's layout is Change A on base 1.1, Change B on that, and the
+# reset-hold change on that (respin_hold). Change B alone (b) is built only by name (make eco-b).
 ECO_VARIANTS := a b respin
+ifeq ($(VARIANT),)
+ECO_SYNTH := respin hold
+ECO_EQUIVALENCE := hold respin_hold
+else
+ECO_SYNTH := hold
+ECO_EQUIVALENCE := hold
+endif
 eco_rtl_files = $(patsubst rtl/%,$(ECO)/rtl_$(1)/%,$(RTL_FILES))
 
 # The RTL of a grade or derivative: a copy of rtl/ with each of its patches applied exactly,
@@ -136,12 +170,12 @@ trim: $(FLOW)/9_trim.odb
 rebalance: $(FLOW)/9_rebalance.odb
 fill: $(FLOW)/final/$(TOP).def
 gds: $(FLOW)/final/$(TOP).gds
-layout: gds summary
+layout: gds summary $(LAYOUT)/$(TOP).gds
 picture-routed: $(FLOW)/layout_routed.png
 views: $(VIEW_FILES)
 
 # views of the respin, from the layout that its ECO scripts leave
-RESPIN_LAYOUT := build/eco/respin/final
+RESPIN_LAYOUT := build/eco/respin_hold/final
 
 views-respin:
 	$(MAKE) views VIEW_LAYOUT=$(RESPIN_LAYOUT) VIEWS=build/views_respin
@@ -199,9 +233,13 @@ signoff:
 	$(MAKE) DERIVATIVE=compact layout views check-views || failed="$$failed compact-layout"; \
 	$(MAKE) -k DERIVATIVE=compact checks equivalence || failed="$$failed compact-checks"; \
 	$(MAKE) eco eco-synth eco-xor views-respin check-views-respin || failed="$$failed eco"; \
+	$(MAKE) -k GRADE=100 eco-synth eco-xor || failed="$$failed grade-eco"; \
+	$(MAKE) -k DERIVATIVE=compact eco-synth eco-xor || failed="$$failed compact-eco"; \
 	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) -k -j 3 signoff-run signoff-run-grade signoff-run-compact || failed="$$failed signoff-run"; \
 	$(MAKE) -k eco-equivalence || failed="$$failed eco-equivalence"; \
+	$(MAKE) -k GRADE=100 eco-equivalence || failed="$$failed grade-eco-equivalence"; \
+	$(MAKE) -k DERIVATIVE=compact eco-equivalence || failed="$$failed compact-eco-equivalence"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # the 100 MHz grade's whole sign-off, from its own build folder
@@ -212,13 +250,11 @@ signoff-run-grade:
 signoff-run-compact:
 	$(MAKE) DERIVATIVE=compact signoff-run-$(TOP)_compact
 
-# The project's own checks on each layout of the respin, with its chains (unchanged by a metal-only
+# The project's own checks on the respin's layout, with its chains (unchanged by a metal-only
 # change) and its own sign-off configuration for the supply currents
-ECO_CONFIG_a := $(TOP)_eco_a
-ECO_CONFIG_b := $(TOP)_eco_b
-ECO_CONFIG_respin := $(TOP)_respin
+ECO_CONFIG_respin_hold := $(TOP)_respin
 
-eco-checks: $(foreach variant,$(ECO_VARIANTS),eco-checks-$(variant))
+eco-checks: eco-checks-respin_hold
 
 eco-checks-%: $(ECO)/%/final/$(TOP).def $(SIGNOFF_SRAM_LIB)
 	$(MAKE) -k checks CHECKS=$(ECO)/$*/checks CHECK_NETLIST=$(ECO)/$*/final/$(TOP).v CHECK_DEF=$(ECO)/$*/final/$(TOP).def \
@@ -241,20 +277,28 @@ sweep-index-proofs:
 mutant-proofs: mutant-proof-93 mutant-proof-98 sweep-index-proofs
 
 # The respin's layouts: each change is a script on the routed layout before it, Change B of the
-# respin on the Change A layout. Each GDS is compared with the base GDS by XOR, which must be clean
-# up to li1.
-.PHONY: eco eco-a eco-b eco-respin eco-xor eco-pictures
+# respin on the Change A layout and the reset-hold change on that. Each GDS is compared with the
+# base 1.1 GDS by XOR, which must be clean up to li1. For the grade and the derivative, eco-xor
+# compares the reset-hold layout with the layout that it changed.
+.PHONY: eco eco-a eco-b eco-respin eco-hold eco-xor eco-pictures
 eco-a: $(ECO)/a/final/$(TOP).gds
 eco-b: $(ECO)/b/final/$(TOP).gds
 eco-respin: $(ECO)/respin/final/$(TOP).gds
-eco: eco-a eco-b eco-respin
-eco-pictures: $(foreach variant,$(ECO_VARIANTS),$(ECO)/$(variant)/layout_eco.png)
+eco-hold: $(HOLD)/final/$(TOP).gds
+ifeq ($(VARIANT),)
+ECO_LAYOUTS := a respin hold respin_hold
+eco: eco-a eco-respin eco-hold $(ECO)/respin_hold/final/$(TOP).gds
+else
+ECO_LAYOUTS := hold
+eco: eco-hold
+endif
+eco-pictures: $(foreach variant,$(ECO_LAYOUTS),$(ECO)/$(variant)/layout_eco.png)
 
 eco-xor-%: checks/gds_xor.py $(FLOW)/final/$(TOP).gds $(ECO)/%/final/$(TOP).gds
 	$(KLAYOUT) -r checks/gds_xor.py -rd base=$(FLOW)/final/$(TOP).gds -rd changed=$(ECO)/$*/final/$(TOP).gds \
 	    -rd report=$(ECO)/$*/reports/xor.txt -rd threads=8
 
-eco-xor: $(foreach variant,$(ECO_VARIANTS),eco-xor-$(variant))
+eco-xor: $(foreach variant,$(ECO_LAYOUTS),eco-xor-$(variant))
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -376,14 +376,21 @@ proc nearest_spare {kind x y {origin {}} {limit 0}} {
             lappend near [lindex $candidates end]
         }
     }
+    # Spares within the limit come first; where none of them keeps the reach, any spare may serve.
+    set all $candidates
     if {[llength $near]} {
         set candidates $near
     }
     set chosen {}
-    foreach candidate [lsort -real -index 0 $candidates] {
-        regexp "^${::spare_prefix}_(\\d+)_" [[lindex $candidate 1] getName] -> group
-        if {![dict exists $::complete_groups $group] || [keeps_reach $group]} {
-            set chosen $candidate
+    foreach pool [list $candidates $all] {
+        foreach candidate [lsort -real -index 0 $pool] {
+            regexp "^${::spare_prefix}_(\\d+)_" [[lindex $candidate 1] getName] -> group
+            if {![dict exists $::complete_groups $group] || [keeps_reach $group]} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {[llength $chosen]} {
             break
         }
     }

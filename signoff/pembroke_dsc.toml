@@ -1,10 +1,12 @@
 include = "signoff/pembroke_dsc.limits.toml"
 design = "design.json"
 
+# Base 1.2: base 1.1's routed layout with the reset-hold change in metal (flow/eco_hold.tcl), and
+# the RTL as it stands synthesized
 [files]
-synth = "build/flow/synth/pembroke_dsc.v"
-def = "build/flow/final/pembroke_dsc.def"
-gds = "build/flow/final/pembroke_dsc.gds"
+synth = "build/eco/synth_hold/pembroke_dsc.v"
+def = "build/eco/hold/final/pembroke_dsc.def"
+gds = "build/eco/hold/final/pembroke_dsc.gds"
 
 # The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
 # which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
@@ -30,6 +32,13 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# A metal-only change of the signed-off base 1.1: its cells, places, clock tree, ports and every
+# layer up to li1 stay as they are.
+[frozen]
+start = "build/flow/final/pembroke_dsc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "metal-only change on the spare cells of the routed base 1.1"
 
 # The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
 # run on the block itself.

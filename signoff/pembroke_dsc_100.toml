@@ -2,10 +2,12 @@ include = "signoff/pembroke_dsc_100.limits.toml"
 name = "pembroke_dsc-100"
 design = "design_100.json"
 
+# Revision 2's routed layout with the reset-hold change in metal, and the RTL as it stands
+# synthesized
 [files]
-synth = "build/g100/flow/synth/pembroke_dsc.v"
-def = "build/g100/flow/final/pembroke_dsc.def"
-gds = "build/g100/flow/final/pembroke_dsc.gds"
+synth = "build/g100/eco/synth_hold/pembroke_dsc.v"
+def = "build/g100/eco/hold/final/pembroke_dsc.def"
+gds = "build/g100/eco/hold/final/pembroke_dsc.gds"
 
 # The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
 # which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
@@ -32,12 +34,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# A drop-in for the 78 MHz grade: the top is built against base 1.1's ports, pins and outline, so
-# this layout keeps them as they are in the base's routed layout.
+# A metal-only change of revision 2, whose ports, pins and outline are base 1.1's, so that the grade
+# drops into the site of the 78 MHz grade (make dropin-check compares the abstracts).
 [frozen]
-start = "build/flow/final/pembroke_dsc.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 100 MHz grade drops into the site of the 78 MHz grade at the chip top"
+start = "build/g100/flow/final/pembroke_dsc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "metal-only change on the spare cells of revision 2, which drops into the 78 MHz grade's site"
 
 # The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
 # run on the block itself.

@@ -2,15 +2,16 @@ include = "signoff/pembroke_dsc_compact.limits.toml"
 name = "pembroke_dsc-compact"
 design = "design_compact.json"
 
-# The layout read is the final one unless another stage is named, as in
-# signoff run signoff/pembroke_dsc_compact.toml -D layout=5_placed --only power,ir
+# The layout read is revision 2's routed layout with the reset-hold change in metal, unless another
+# stage is named, as in
+# signoff run signoff/pembroke_dsc_compact.toml -D layout=flow/5_placed --only power,ir
 [vars]
-layout = "final/pembroke_dsc"
+layout = "eco/hold/final/pembroke_dsc"
 
 [files]
-synth = "build/compact/flow/synth/pembroke_dsc.v"
-def = "build/compact/flow/$layout.def"
-gds = "build/compact/flow/final/pembroke_dsc.gds"
+synth = "build/compact/eco/synth_hold/pembroke_dsc.v"
+def = "build/compact/$layout.def"
+gds = "build/compact/eco/hold/final/pembroke_dsc.gds"
 
 # The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
 # which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
@@ -37,12 +38,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# The top of the next stepping keeps the base's edge assignment: the same ports on the same west
-# and east edges in the same order as in base 1.1's routed layout, on a smaller outline.
+# A metal-only change of revision 2, which keeps base 1.1's ports and their order along each edge
+# in the smaller site
 [frozen]
-start = "build/flow/final/pembroke_dsc.def"
-keep = ["ports", "pin_order"]
-reason = "the compact derivative keeps base 1.1's ports and their order along each edge in a smaller site"
+start = "build/compact/flow/final/pembroke_dsc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "metal-only change on the spare cells of the derivative's revision 2"
 
 # The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
 # run on the block itself.

@@ -4,8 +4,8 @@ design = "design_respin.json"
 
 [files]
 synth = "build/eco/synth_respin/pembroke_dsc.v"
-def = "build/eco/respin/final/pembroke_dsc.def"
-gds = "build/eco/respin/final/pembroke_dsc.gds"
+def = "build/eco/respin_hold/final/pembroke_dsc.def"
+gds = "build/eco/respin_hold/final/pembroke_dsc.gds"
 
 # The layout is made with a copy of the macro's abstract that gives each input pin a gate area,
 # which the kit's abstract leaves out, so that the antenna check protects the nets into it, and with
@@ -37,7 +37,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [frozen]
 start = "build/flow/final/pembroke_dsc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "metal-only respin on the spare cells of the routed base"
+reason = "metal-only respin, with the reset-hold change, on the spare cells of the routed base 1.1"
 
 # The block is a hard macro, so the top's fill never reaches inside it: the kit's density rules are
 # run on the block itself.
