@@ -1,6 +1,7 @@
 # Tool commands of the respin's layouts: each change's script on its base layout, the splice of the
 # rerouted nets, the final database and netlist, and the GDS. Included by the Makefile after
-# tools.mk. Change B of the respin goes onto the Change A layout.
+# tools.mk. Change B of the respin goes onto the Change A layout, and the reset-hold change onto
+# the respin's and onto each released layout.
 
 ECO_LAYOUT_INPUTS := flow/eco_setup.tcl flow/held_route.tcl flow/eco_finish.tcl flow/eco_splice.py $(ROUTE_INPUTS)
 
@@ -29,6 +30,16 @@ $(ECO)/b/final/$(TOP).def $(ECO)/b/final/$(TOP).odb $(ECO)/b/final/$(TOP).v &: f
 $(ECO)/respin/final/$(TOP).def $(ECO)/respin/final/$(TOP).odb $(ECO)/respin/final/$(TOP).v &: flow/eco_b.tcl \
         $(ECO_LAYOUT_INPUTS) $(ECO)/a/final/$(TOP).def
 	$(call eco_layout,b,$(ECO)/a,$(ECO)/respin)
+
+# The reset-hold change on the routed layout of the base, the grade or the derivative, and on the
+# respin's
+$(HOLD)/final/$(TOP).def $(HOLD)/final/$(TOP).odb $(HOLD)/final/$(TOP).v &: flow/eco_hold.tcl $(ECO_LAYOUT_INPUTS) \
+        $(FLOW)/final/$(TOP).def
+	$(call eco_layout,hold,$(FLOW),$(HOLD))
+
+$(ECO)/respin_hold/final/$(TOP).def $(ECO)/respin_hold/final/$(TOP).odb $(ECO)/respin_hold/final/$(TOP).v &: \
+        flow/eco_hold.tcl $(ECO_LAYOUT_INPUTS) $(ECO)/respin/final/$(TOP).def
+	$(call eco_layout,hold,$(ECO)/respin,$(ECO)/respin_hold)
 
 # GDS of a changed layout, streamed as the base's is
 $(ECO)/%/final/$(TOP).gds: flow/stream.py $(ECO)/%/final/$(TOP).def $(SRAM_LEF)

@@ -70,20 +70,20 @@ FLOW_INPUTS := flow/config.tcl $(wildcard flow/config_$(VARIANT).tcl) flow/setup
 
 # synthesis, and the cell counts at sweep widths 8 and 4
 $(STAMPS)/synth.sum: STAMP_WORDS = SWEEP_WIDTH=$(SWEEP_WIDTH)
-$(STAMPS)/synth.sum: tools/synth.tcl $(FLOW_INPUTS) $(RTL_FILES) FORCE
+$(STAMPS)/synth.sum: tools/synth.tcl $(FLOW_INPUTS) $(FLOW_RTL_FILES) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(TOP).v: $(STAMPS)/synth.sum
 	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
-	$(GATESYN) tools/synth.tcl $(@D) $(SWEEP_WIDTH) $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(@D) $(SWEEP_WIDTH) $(FLOW_SDC) $(FLOW_RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[0-2]' $(LOGS)/synth.log
 
-$(STAMPS)/synth_width%.sum: tools/synth.tcl $(FLOW_INPUTS) $(RTL_FILES) FORCE
+$(STAMPS)/synth_width%.sum: tools/synth.tcl $(FLOW_INPUTS) $(FLOW_RTL_FILES) FORCE
 	$(stamp)
 
 $(FLOW)/synth_width%/$(TOP).v: $(STAMPS)/synth_width%.sum
 	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
-	$(GATESYN) tools/synth.tcl $(@D) $* $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/synth_width$*.log 2>&1 || { tail -40 $(LOGS)/synth_width$*.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(@D) $* $(FLOW_SDC) $(FLOW_RTL_FILES) > $(LOGS)/synth_width$*.log 2>&1 || { tail -40 $(LOGS)/synth_width$*.log; exit 1; }
 
 cell-counts: $(FLOW)/synth_width8/$(TOP).v $(FLOW)/synth_width4/$(TOP).v
 	@for width in 8 4; do printf 'SWEEP_WIDTH=%s: ' $$width; grep -h '\[FLOW-040\]' $(LOGS)/synth_width$$width.log; done
@@ -250,7 +250,7 @@ $(FLOW)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW)/final
 # Hand-off views of a routed block: the base's by default, the respin's with VIEW_LAYOUT and VIEWS
 # set (make views-respin). Each corner's timing view and parasitics, and each mode's constraints,
 # are written in a session of their own.
-VIEW_LAYOUT ?= $(FLOW)/final
+VIEW_LAYOUT ?= $(LAYOUT)
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
@@ -285,10 +285,10 @@ $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)/$(TOP).gds
 	cp $< $@
 
 # sign-off's timing and layout checks on the routed block
-# The whole sign-off of the base and of each layout of the respin, two runs at a time (make -j 2).
+# The whole sign-off of the base and of the respin, two runs at a time (make -j 2).
 # RELEASE=1 applies the release bars to the base and the respin, which then compare their figures
 # with runs/signoff.csv; SIGNOFF_FLAGS=--record renews that file in the other runs.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_respin
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_respin
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_JOBS ?= 4
@@ -296,19 +296,19 @@ release_flag = $(if $(RELEASE),$(if $(filter $(TOP) $(TOP)_respin $(TOP)_100 $(T
 
 signoff-run: $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config))
 
-signoff-run-$(TOP): $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
-signoff-run-$(TOP)_100: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
-signoff-run-$(TOP)_compact: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
+signoff-run-$(TOP): $(LAYOUT)/$(TOP).gds $(ECO)/synth_hold/$(TOP).v $(SIGNOFF_SRAM_LIB)
+signoff-run-$(TOP)_100: $(LAYOUT)/$(TOP).gds $(ECO)/synth_hold/$(TOP).v $(SIGNOFF_SRAM_LIB)
+signoff-run-$(TOP)_compact: $(LAYOUT)/$(TOP).gds $(ECO)/synth_hold/$(TOP).v $(SIGNOFF_SRAM_LIB)
 signoff-run-$(TOP)_eco_a: $(ECO)/a/final/$(TOP).gds $(ECO)/synth_a/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
 signoff-run-$(TOP)_eco_b: $(ECO)/b/final/$(TOP).gds $(ECO)/synth_b/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
-signoff-run-$(TOP)_respin: $(ECO)/respin/final/$(TOP).gds $(ECO)/synth_respin/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
+signoff-run-$(TOP)_respin: $(ECO)/respin_hold/final/$(TOP).gds $(ECO)/synth_respin/$(TOP).v eco-rtl $(SIGNOFF_SRAM_LIB)
 
 signoff-run-%:
 	@mkdir -p build/signoff
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml $(or $(call release_flag,$*),$(SIGNOFF_FLAGS)) --out build/signoff/$* \
 	    > build/signoff/$*.log 2>&1; status=$$?; tail -3 build/signoff/$*.log; exit $$status
 
-signoff-layout: $(FLOW)/final/$(TOP).gds $(SIGNOFF_SRAM_LIB)
+signoff-layout: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SRAM_LIB)
 	$(SIGNOFF) run -j 8 signoff/$(CONFIG).toml --only timing,layout --out $(BUILD)/signoff_layout
 
 # one line of figures for each stage, with its wall time
@@ -385,7 +385,7 @@ EQ := $(FLOW)/eq
 $(EQ)/ref/ref.v: $(STAMPS)/synth.sum
 	@rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
 	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SWEEP_WIDTH=$(SWEEP_WIDTH) \
-	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(LOGS)/eq_ref.log 2>&1 || { tail -20 $(LOGS)/eq_ref.log; exit 1; }
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(FLOW_RTL_FILES) > $(LOGS)/eq_ref.log 2>&1 || { tail -20 $(LOGS)/eq_ref.log; exit 1; }
 
 $(EQ)/net/$(TOP).v: tools/eq_netlist.tcl $(FLOW)/5_placed.odb
 	@mkdir -p $(@D) $(LOGS)
