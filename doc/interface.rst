@@ -95,9 +95,11 @@ Shift mode
 
 While ``scan_en`` is high, ``scan_clk`` clocks every register in place of ``clk``, every clock gate is
 open, and both ports of every memory are disabled. In the layout the registers then form the eight
-scan chains from ``scan_in`` to ``scan_out``. The block's state after shift is undefined: a reset of
-at least the minimum length must follow before functional use. ``clk`` must be stopped while
-``scan_en`` is high, and ``scan_clk`` while it is low.
+scan chains from ``scan_in`` to ``scan_out``. Every east output, ``px_out_valid`` and ``rsp_valid``
+included, carries scan chain data in shift mode and must be ignored until the reset that follows.
+The block's state after shift is undefined: a reset of at least the minimum length must follow
+before functional use. ``clk`` must be stopped while ``scan_en`` is high, and ``scan_clk`` while it
+is low.
 
 Normal operation
 ----------------
@@ -118,9 +120,9 @@ starts from zero.
 Pass 2 (``px_in_pass`` = 10). Every pass-2 beat leaves on the east edge after exactly 5 cycles: a
 beat sampled at *W* is loaded into the east port registers at *W* + 5, whatever else happens. Beats
 are never dropped, stalled or reordered, and ``sof`` and ``eof`` are copied. The pass is classified
-when, at its ``sof`` beat, a completed set is pending; that set then becomes active and is used for
-every beat up to and including the ``eof`` beat. An unclassified beat leaves with segment 0, flag 0
-and excess 0.
+when its ``sof`` beat sees a pending set, at the edges given in `Turnaround`_. That set then becomes
+active and is used for every beat up to and including the ``eof`` beat. An unclassified beat leaves
+with segment 0, flag 0 and excess 0.
 
 Classification of one pair, with r = test - ref in pixels (-255 to 255) and level = ref[7:2]:
 
@@ -139,28 +141,36 @@ Out-of-order beats
 
 Each case below is counted where the table says. ``DROP_COUNT`` counts dropped pass-1 beats.
 
-===============================================  ======================================================
-Case                                             Outcome
-===============================================  ======================================================
-pass-1 beat during the initial clear             dropped; ``DROP_COUNT``, ``STATUS.PASS1_DROPPED``
-pass-1 beat during a turnaround (from the cycle  dropped; ``DROP_COUNT``, ``STATUS.PASS1_DROPPED``;
-after the ``eof`` beat until completion)         a ``sof`` among them opens no pass
-pass-1 beat without an open pass (no ``sof``)    dropped; ``DROP_COUNT``, ``STATUS.PASS1_ORPHAN``
-pass-1 ``sof`` inside an open pass 1             the pass goes on counting into the same histogram
-                                                 and the frame is marked invalid;
-                                                 ``STATUS.PASS1_RESTART``. ``MODE`` is not copied
-                                                 again. Its turnaround runs and clears the
-                                                 histogram, but when it completes its set is not
-                                                 made pending and any pending set is discarded, so
-                                                 its pass 2 leaves unclassified
-pass-2 ``sof`` with no pending set (turnaround   the whole pass, to its ``eof``, is unclassified even
-not complete, frame invalid, or set already      if a turnaround completes meanwhile;
-used by an earlier pass 2)                       ``STATUS.PASS2_UNCLASSIFIED``
-pass-2 beat outside a pass (no ``sof`` yet, or   passes through unclassified; not counted
-after the ``eof``)
-pass-2 ``sof`` inside an open pass 2             starts a new pass: the pending rule is applied again
-packet beat or pass-2 beat inside pass 1         handled normally; pass 1 stays open
-===============================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - Outcome
+   * - pass-1 beat during the initial clear
+     - dropped; ``DROP_COUNT``, ``STATUS.PASS1_DROPPED``
+   * - pass-1 beat during a turnaround (its edges are given in `Turnaround`_)
+     - dropped; ``DROP_COUNT``, ``STATUS.PASS1_DROPPED``
+   * - pass-1 beat without an open pass (no ``sof``)
+     - dropped; ``DROP_COUNT``, ``STATUS.PASS1_ORPHAN``
+   * - pass-1 ``sof`` inside an open pass 1
+     - the pass goes on counting into the same histogram and the frame is marked invalid;
+       ``STATUS.PASS1_RESTART``. ``MODE`` is not copied again. Its turnaround runs and clears the
+       histogram, but when it completes its set is not made pending and any pending set is
+       discarded, so its pass 2 leaves unclassified
+   * - pass-2 ``sof`` with no pending set (turnaround not complete, frame invalid, or set already
+       used by an earlier pass 2)
+     - the whole pass, to its ``eof``, is unclassified even if a turnaround completes meanwhile;
+       ``STATUS.PASS2_UNCLASSIFIED``
+   * - pass-2 beat outside a pass (no ``sof`` yet, or after the ``eof``)
+     - passes through unclassified; not counted
+   * - pass-2 ``sof`` inside an open pass 2
+     - starts a new pass: the pending rule is applied again
+   * - packet beat or pass-2 beat inside pass 1
+     - handled normally; pass 1 stays open
+
+A pass-1 beat in the initial clear or a turnaround takes that row alone, and a ``sof`` among them
+opens no pass.
 
 A pass-1 beat is dropped whole: neither lane counts it, and ``FULL_SCALE_COUNT`` ignores it. A beat
 is defined by ``px_in_valid`` alone; the other inputs are of no concern while it is low.
@@ -225,9 +235,11 @@ In level order, the seven splits of the width-8 frame run 11, 11, 7, 11, 5, 5 an
 and those of the width-4 frame 6, 6, 6, 6, 5, 2 and 6. The search is not exhaustive, so a longer
 frame may exist, but none can exceed the bound.
 
-The turnaround is complete at the edge at which its set becomes pending. ``TURNAROUND`` then holds
-its length: the number of edges from the edge that sampled the pass-1 ``eof`` beat to that edge.
-``FRAME_COUNT`` increments at the same edge, for valid and invalid frames alike.
+The turnaround is complete at the edge *C* at which its set becomes pending, or, for an invalid
+frame, the pending set is discarded. ``TURNAROUND`` then holds *C* - *W*, where *W* sampled the
+pass-1 ``eof`` beat. A pass-2 ``sof`` sampled at *C* - 1 or later sees the completion. A pass-1 beat
+sampled up to *C* is dropped, and one sampled at *C* + 1 or later is taken. ``FRAME_COUNT``
+increments at the same edge, for valid and invalid frames alike.
 
 Segmentation
 ~~~~~~~~~~~~
@@ -279,8 +291,8 @@ For each segment with N > 0, in fixed point:
 
 The terms follow from one level being 4 pixels: a level residual d stands for pixel residuals from
 4d - 3 to 4d + 3, so a flat segment with sigma 0 flags nothing that quantization alone explains. A
-segment with N = 0 (only possible when the whole histogram is empty) gets lower = -256 and
-upper = 255, which never flag.
+segment with N = 0 (only possible when the whole histogram is empty) gets lower = -256,
+upper = 255, mean 0 and sigma 0, and its thresholds never flag.
 
 Example: a segment whose residuals are all d = 1 with N = 1,000 has m = 16, v = 0, s = 0, lower =
 floor(256 / 64) - 3 = 1 and upper = ceil(256 / 64) + 3 = 7. A pair with r = 9 is flagged with excess
@@ -301,7 +313,9 @@ Index  Name                  Type  Reset         Contents
 0x02   ``K``                 RW    0x00000030    bits 7:0 threshold factor k, 4.4 unsigned
 0x03   ``SEG_CTRL``          RW    0x00000608    bits 3:0 ``MAX_SEGMENTS`` (0 means 1, above 8
                                                  means 8), bits 11:8 ``MAX_ITERATIONS`` (0 means 1,
-                                                 clamped to 11 at width 8 and 6 at width 4)
+                                                 clamped to 11 at width 8 and 6 at width 4),
+                                                 read back as written; the clamps act on the
+                                                 copy made at ``eof``
 0x04   ``MIN_COUNT``         RW    0x00000010    bits 29:0 minimum count on each side of a split
 0x05   ``STATUS``            RC    0             sticky event bits, cleared by a read (see below)
 0x06   ``FRAME_COUNT``       RO    0             bits 15:0 completed turnarounds, saturating
@@ -366,7 +380,7 @@ carries the frame check sequence (FCS).
 Beat      Contents
 ========  ====================================================================
 header    bits 31:24 opcode (0x01 read, 0x02 write), bits 23:16 register
-          index, bits 15:0 zero
+          index, bits 15:0 zero, ignored on receipt
 data      the value to write (write requests only)
 FCS       bits 15:0 FCS over all earlier beats of the packet, bits 31:16 zero
 ========  ====================================================================
@@ -585,4 +599,4 @@ from the first reset edge on.
 The other clock gates of revision 2 stop datapath registers in cycles when no valid beat or
 command enters them (bank, lane feed, column merge, classifier and east output registers). The
 valid bits themselves stay on the free clock. The ``px_out`` and ``rsp_data`` outputs hold their
-last values while their valid is low, in shift mode as well, exactly as above.
+last values while their valid is low, exactly as above.
