@@ -145,7 +145,9 @@ beats are handled. The banks then clear the histogram for 528 cycles, so pass-1 
 The block's state after scan shift is undefined. The sequence for a scan test and back is:
 
 1. stop ``clk`` and set ``scan_en`` to 1, then after one ``clk`` period start ``scan_clk``;
-2. shift the eight chains (946 or 947 flops each) at up to 25 MHz;
+2. shift the eight chains at up to 25 MHz. Base 1.1 and its respin have chains of 947 or 948
+   flops, as has the 100 MHz grade's revision 2 (run 19), and the compact derivative's revision 2
+   has chains of 930 or 931 flops (runs 23 and 24);
 3. stop ``scan_clk`` and set ``scan_en`` to 0, then after one ``clk`` period start ``clk``;
 4. hold ``rst_n`` low for at least 4 ``clk`` cycles before functional use.
 
