@@ -61,8 +61,9 @@ Port                        Width  Function
 ==========================  =====  ======================================================
 
 Every east output is driven by a port register. When ``px_out_valid`` is low the other ``px_out``
-outputs hold their last values, and likewise for ``rsp_*``. Outside shift mode ``scan_out`` carries
-the last flop of each chain, which is of no use to the system.
+outputs hold their last values, and likewise for ``rsp_*``. Reset clears ``px_out_sof``,
+``px_out_eof``, ``rsp_sof`` and ``rsp_eof``; the other outputs hold. Outside shift mode
+``scan_out`` carries the last flop of each chain, which is of no use to the system.
 
 Reset
 -----
