@@ -288,6 +288,18 @@ Overflow is from global routing and DRC is the router's count, except where the 
      - 479,645
      - 69,161
      - 42,891 (26,262 taps)
+   * - 25
+     - e8b2e38
+     - the reset-hold change in metal on base 1.1 (base 1.2), on the respin, on the grade's
+       revision 2 and on the derivative's revision 2, whole sign-off of each
+     - +2.054, +2.054, +0.757 and +1.867 (sign-off)
+     - 0
+     - +0.088, +0.084, +0.113 and +0.111 (sign-off)
+     - not run (10, 10, 11 and 22 nets routed)
+     - 0 router, 0 deck, with density
+     - as runs 11, 14, 19 and 24
+     - as runs 11, 14, 19 and 24
+     - as runs 11, 14, 19 and 24
 
 Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_signoff.rst``,
 ``r04_memory_corners.rst``, ``r05_clock_tree.rst``, ``r06_power_and_density.rst``,
@@ -295,12 +307,14 @@ Records: ``r01_first_placement.rst``, ``r02_first_route.rst``, ``r03_routed_sign
 ``r11_clock_balance.rst``, ``r12_sweep_path.rst``, ``r13_spare_drive.rst``, ``r14_respin_11.rst``,
 ``r15_grade100_diagnosis.rst``, ``r16_grade100_clock.rst``, ``r17_grade100.rst``,
 ``r18_grade100_trim.rst``, ``r19_grade100_rev2.rst``, ``r20_compact_floorplan.rst``,
-``r21_compact.rst``, ``r22_power_baseline.rst``, ``r23_compact_rev2.rst`` and
-``r24_compact_skew.rst``.
+``r21_compact.rst``, ``r22_power_baseline.rst``, ``r23_compact_rev2.rst``,
+``r24_compact_skew.rst`` and ``r25_reset_hold.rst``.
 Runs 8 to 10 change metal only, on spare cells that were placed in run 7, so their area and counts
 are run 7's. Their layouts were made by ``make eco`` with the scripts of commit e3181dd.
-``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
-command with ``--record``.
+Run 25 changes metal only as well, so its area and counts are those of the layouts that it changed.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each layout, written by the
+sign-off command with ``--record``. Change A alone and Change B alone are no longer signed off, and
+their figures are in the file at commit 72c0be0.
 
 Release 1.0 run
 ---------------
