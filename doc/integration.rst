@@ -5,7 +5,9 @@ Pembroke-DSC is a flat hard block, placed four times on the detection ASIC, once
 These notes give what the top level must provide and what it gets from the block. Port behaviour
 and registers are in the Pembroke-DSC interface specification, and the floorplan and its
 derivation are in the Pembroke-DSC design plan. Figures come from the routed base layout of release
-1.1 (run 11, commit b5496cb) unless a row says otherwise.
+1.1 (run 11, commit b5496cb) unless a row says otherwise. Release 1.5's layouts add a change in
+metal to the released ones (run 25), which moves no pin and routes no clock net again, so these
+figures hold for them.
 
 Placement and pins
 ------------------
@@ -109,14 +111,14 @@ Delays count from the mean clock arrival at the block's registers, which follows
 tree. The constraints assume a sky130_fd_sc_hd__buf_4 driving each input and 30 fF on each output.
 
 The timing views state the same ports as figures at the block's ``clk`` pin. Read back in OpenSTA
-with a propagated clock (``make check-views`` on the run-11 layout, commit b5496cb), their worst
+with a propagated clock (``make check-views`` on base 1.2, run 25, commit e8b2e38), their worst
 figures over the ports are:
 
 ==========================  ========  ========  ========
 Figure (ns)                 ss        tt        ff
 ==========================  ========  ========  ========
-clock to output, latest     6.002     3.284     2.178
-clock to output, earliest   4.756     2.610     1.743
+clock to output, latest     6.003     3.285     2.178
+clock to output, earliest   4.757     2.611     1.743
 input setup, largest        -1.596    -1.041    -0.736
 input hold, largest         3.163     1.755     1.197
 ==========================  ========  ========  ========
@@ -145,9 +147,9 @@ beats are handled. The banks then clear the histogram for 528 cycles, so pass-1 
 The block's state after scan shift is undefined. The sequence for a scan test and back is:
 
 1. stop ``clk`` and set ``scan_en`` to 1, then after one ``clk`` period start ``scan_clk``;
-2. shift the eight chains at up to 25 MHz. Base 1.1 and its respin have chains of 947 or 948
-   flops, as has the 100 MHz grade's revision 2 (run 19), and the compact derivative's revision 2
-   has chains of 930 or 931 flops (runs 23 and 24);
+2. shift the eight chains at up to 25 MHz. Base 1.2 and its respin have chains of 947 or 948
+   flops (run 25), as has the 100 MHz grade's revision 2.1 (runs 19 and 25), and the compact
+   derivative's revision 2.1 has chains of 930 or 931 flops (runs 23 and 25);
 3. stop ``scan_clk`` and set ``scan_en`` to 0, then after one ``clk`` period start ``clk``;
 4. hold ``rst_n`` low for at least 4 ``clk`` cycles before functional use.
 
@@ -254,24 +256,26 @@ memories rest on their typical-only view and are estimates.
 The 100 MHz grade
 -----------------
 
-A second grade of the block runs ``clk`` at 10.0 ns (100 MHz). Release 1.3 ships its revision 2
-(run 19), whose clock tree is trimmed after the balancing rounds; release 1.2's revision (run 17)
-is built from commit c0b1fc6. It drops into the same site: its
+A second grade of the block runs ``clk`` at 10.0 ns (100 MHz). Release 1.5 ships its revision 2.1,
+revision 2 (run 19), whose clock tree is trimmed after the balancing rounds, with the east outputs'
+reset-hold change in metal (run 25); release 1.2's revision (run 17) is built from commit c0b1fc6. It drops into the same site: its
 outline, pins, pin layers and places, met5 supply straps and port budgets in ns are the 78 MHz
 grade's, and so are the cycle behaviour at every port, the pass-2 latency of 5 cycles and the
 turnaround (at most 3,674 cycles, 36.7 us at 10.0 ns). ``make dropin-check`` compares the grade's
 abstract with the base's (outline, every pin, the straps), and the grade's sign-off holds its ports,
-pins, pin order and outline to base 1.1's DEF. The grade's views are built by ``make GRADE=100
+pins, pin order, outline, cells and base layers to revision 2's DEF, whose ports, pins and outline
+earlier sign-offs held to base 1.1's. The grade's views are built by ``make GRADE=100
 views`` into ``build/g100/views/``. What differs for the top:
 
 ==============================  ==========================  ==========================
-Figure                          78 MHz grade (run 11)       100 MHz grade, rev. 2 (19)
+Figure                          78 MHz grade, base 1.2      100 MHz grade, rev. 2.1
+                                (run 25)                    (run 25)
 ==============================  ==========================  ==========================
 clock period                    12.82 ns                    10.0 ns
 mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.16 / 2.32 / 1.57 ns
 skew at the registers, ss       0.116 ns                    0.144 ns
-clock to output, latest, ss     6.002 ns                    5.301 ns
-clock to output, earliest, ss   4.756 ns                    4.753 ns
+clock to output, latest, ss     6.003 ns                    5.303 ns
+clock to output, earliest, ss   4.757 ns                    4.756 ns
 input setup, largest, ss        -1.596 ns                   -1.651 ns
 input hold, largest, ss         3.163 ns                    3.202 ns
 power at tt, workload           110.2 mW                    142.3 mW
@@ -289,16 +293,17 @@ The compact derivative
 ----------------------
 
 The compact derivative is the block for the smaller site of the next full-mask stepping, built by
-``make DERIVATIVE=compact`` into ``build/compact/``. Release 1.4 carries its revision 2 (run 24),
-which adds clock gates for power to revision 1 (run 21) and changes nothing at its ports. It
+``make DERIVATIVE=compact`` into ``build/compact/``. Release 1.5 carries its revision 2.1, revision 2
+(run 24) with the east outputs' reset-hold change in metal (run 25). Revision 2 adds clock gates for
+power to revision 1 (run 21) and changes nothing at its ports. It
 carries the respin's logic, so Change A and Change B are in every layer and its registers read as
 the respin's do. Its clock, modes, port budgets, constraints, supplies and cycle behaviour are the
-base's, and so are the signals on each edge and their order along it, which sign-off holds against
-base 1.1's DEF. What differs for the top:
+base's, and so are the signals on each edge and their order along it, which revision 2's sign-off
+held against base 1.1's DEF and revision 2.1's holds against revision 2's. What differs for the top:
 
 ==============================  ==========================  ==========================
-Figure                          78 MHz base (run 11)        compact derivative, rev. 2
-                                                            (run 24)
+Figure                          78 MHz base 1.2 (run 25)    compact derivative, rev. 2.1
+                                                            (run 25)
 ==============================  ==========================  ==========================
 die                             3,399.86 x 1,708.16 um      3,399.86 x 1,278.40 um
 signal pin pitch                4.76 um                     2.04 um
@@ -306,8 +311,8 @@ signal pin pitch                4.76 um                     2.04 um
 met5 supply straps              62 ``VPWR``, 62 ``VGND``    46 ``VPWR``, 47 ``VGND``
 mean insertion ss / tt / ff     4.15 / 2.32 / 1.56 ns       4.27 / 2.38 / 1.60 ns
 skew at the registers, ss       0.116 ns                    0.144 ns
-clock to output, latest, ss     6.002 ns                    6.208 ns
-clock to output, earliest, ss   4.756 ns                    4.981 ns
+clock to output, latest, ss     6.003 ns                    6.211 ns
+clock to output, earliest, ss   4.757 ns                    4.990 ns
 input setup, largest, ss        -1.596 ns                   -2.023 ns
 input hold, largest, ss         3.163 ns                    3.307 ns
 power at tt, workload           110.2 mW                    76.1 mW

@@ -314,6 +314,27 @@ spare bit's copy and of each lane's full-scale step and update registers, which 
 drive 1 they reach only about 100 um, less than the distance to a free spare inverter in the
 crowded centre channel (runs 13 and 14).
 
+The reset-hold change
+---------------------
+
+The east data registers load on their valid bit and not reset (``dsc_output``), so that at the
+edge where reset takes hold they keep the beat delivered before it. The layouts released before
+this change have it in metal, on spare cells, as a script on each routed database
+(``flow/eco_hold.tcl``), and make rebuilds those databases from the RTL that ``frozen/`` takes back
+to their source. Each stream's load comes from one valid register (``east_valid`` for the pixel
+results and the configuration unit's ``rsp_valid`` for responses), whose bit synthesis and repair
+have spread over a tree of buffers and inverters. The script cuts that tree
+where everything below reaches the stream's own east registers, or the derivative's output clock
+gates, and drives the cut from the nand of the valid bit and the inverted east reset, with an
+inverter after it. Where only the inverted valid bit can be tapped it takes a nor2 instead, which
+then drives one inverter alone, because a nor2_4 on eight loads reached 0.58 ns of slew at ss. The
+stitching took scan inputs from the same trees, and each is moved to the tree's root, which carries
+the same bit, before the cut is chosen. The cut stays below any repeater whose net is driven more
+weakly than an inverter of drive 4, so that the new gates take the valid bit from a net that can
+carry it the 150 to 200 um to the nearest spare group that keeps the reach rule, and a driver takes
+at most eight cut pins. Base 1.1 and the respin take 4 gates, the grade's revision 2 takes 5 and the
+derivative's revision 2 takes 12, where the east end of its channel has fewer free groups (run 25).
+
 The 100 MHz grade
 -----------------
 
