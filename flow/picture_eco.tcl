@@ -21,9 +21,15 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# the whole die 1000 pixels wide, or the area in um that ECO_PICTURE_AREA gives as x0 y0 x1 y1,
+# ECO_PICTURE_WIDTH pixels wide
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1000 $eco_dir/layout_eco.png
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(ECO_PICTURE_AREA)]} {
+    set area $::env(ECO_PICTURE_AREA)
+}
+set width [expr {[info exists ::env(ECO_PICTURE_WIDTH)] ? $::env(ECO_PICTURE_WIDTH) : 1000}]
+save_image -area $area -width $width $eco_dir/layout_eco.png
 exit

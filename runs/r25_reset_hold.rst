@@ -61,6 +61,16 @@ derivative's layouts with their revision 2. No cell is added, moved or resized. 
 the gates stand 150 to 200 um from the east registers, in the nearest groups whose use leaves every
 cell within 150 um of a complete group; its farthest cell is now 149.2 um from one.
 
+.. figure:: ../doc/layout_compact_hold.png
+   :width: 420
+   :alt: east end of the derivative's channel with the nets of the change highlighted
+
+   The east end of the derivative's revision 2.1 (x = 3,060 to 3,400 um, y = 380 to 880 um), the
+   22 nets of the change highlighted, from run 25's layout by ``flow/picture_eco.tcl`` with
+   ``ECO_DIR=build/compact/eco/hold``, ``ECO_PICTURE_AREA="3060 380 3400 880"`` and
+   ``ECO_PICTURE_WIDTH=420``. The gates stand in the spare groups north, west and south of the east
+   port registers.
+
 The script's own timing (setup at ss, hold at ff, each corner extracted) before and after:
 
 =========================  ==================  ==================  ===================
