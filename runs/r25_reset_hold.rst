@@ -150,7 +150,7 @@ Not checked
 -----------
 
 - The scan inputs that moved to a valid register's own net shorten their shift path by the
-  repeaters that they left. Sign-off's hold check of the shift mode covers them; no separate shift
-  simulation at speed was run.
+  repeaters that they left. Sign-off's hold check of the shift mode covers them (its worst slack at
+  ff equals the functional mode's on each layout); no shift simulation with delays was run.
 - Change A alone and Change B alone are not made again with the change, and their sign-off
   configurations are not run; they were signed off at commit 72c0be0.
