@@ -141,9 +141,9 @@ mutants caught (all draw)       28 of 30      28 of 30      28 of 30      27 of 
 Before the change the same four gave +2.054 / +0.088, +2.054 / +0.085, +0.754 / +0.113 and
 +1.867 / +0.111 ns of setup and hold (runs 11, 14, 19 and 24). The respin counts the nets of
 Change A and Change B with its own. The synthesis counts are of the RTL as it stands (base 24,325,
-respin 24,237, grade 26,487 and derivative 24,793 before). The surviving mutants are those of the
-released layouts: 4, 16, 93 and 108 on the base, the respin and the grade, and 3, 8, 16, 93 and 109
-on the derivative. The gate-level runs of the reset, random_reset and worstcase cases pass on the
+respin 24,237, grade 26,487 and derivative 24,793 before). The surviving mutants are 4, 16, 93 and 108
+on the base, the respin and the grade, and 3, 8, 16, 93 and 109 on the derivative, which the
+README's open points list. The gate-level runs of the reset, random_reset and worstcase cases pass on the
 synthesized and the final netlist of each, so ``signoff/pending`` is empty.
 
 Not checked
