@@ -307,6 +307,11 @@ foreach {stream valid patterns} $streams {
     set taps [dict get $valid_taps $stream]
     lassign [tree_tap $taps 0 {*}$place] high high_short
     lassign [tree_tap $taps 1 {*}$place] low low_short
+    # The enable of the valid's own polarity is driven where a cut pin takes it, or where cut pins
+    # of inverted polarity beyond the first eight take their inverters from it.
+    set high_pins [llength [lsearch -all -index 1 $moves 0]]
+    set low_pins [llength [lsearch -all -index 1 $moves 1]]
+    set need_load [expr {$high_pins > 0 || $low_pins > 8}]
     set load [eco_new_net eco_hold_${stream}_load]
     set load_low [eco_new_net eco_hold_${stream}_load_n]
     if {$high ne "NULL" && ($low eq "NULL" || $high_short <= $low_short)} {
@@ -314,9 +319,11 @@ foreach {stream valid patterns} $streams {
         eco_connect $nand A [tap_to $high $nand "$stream valid"]
         eco_connect $nand B [reset_input 1 $nand $stream]
         eco_connect $nand Y $load_low
-        set inverter [eco_claim inv {*}$place "$stream: load"]
-        eco_connect $inverter A $load_low
-        eco_connect $inverter Y $load
+        if {$need_load} {
+            set inverter [eco_claim inv {*}$place "$stream: load"]
+            eco_connect $inverter A $load_low
+            eco_connect $inverter Y $load
+        }
     } elseif {$low ne "NULL"} {
         set nor [eco_claim nor2 {*}$place "$stream: valid and not reset"]
         set first [eco_new_net eco_hold_${stream}_nor]
@@ -326,7 +333,7 @@ foreach {stream valid patterns} $streams {
         set inverter [eco_claim inv {*}$place "$stream: load inverted"]
         eco_connect $inverter A $first
         eco_connect $inverter Y $load_low
-        if {[lsearch -index 1 $moves 0] >= 0} {
+        if {$need_load} {
             set inverter [eco_claim inv {*}$place "$stream: load"]
             eco_connect $inverter A $load_low
             eco_connect $inverter Y $load
