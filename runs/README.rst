@@ -368,6 +368,44 @@ views                   written and read back for the base and the respin
 make signoff            "every step passed", in 104 minutes on 15 cores
 ======================  ==================================================================
 
+Release 1.5 run
+---------------
+
+Release 1.5 was built from a clean checkout of commit 0dc522d with an empty build folder by
+``make signoff RELEASE=1``, after the whole sign-off of the four changed layouts with ``--record``
+(run 25). It rebuilt base 1.1 (DEF sha256 42ae9d73...), Change A (23342cc4...), the respin
+(4e6db632...), the grade's revision 2 (382d40b5...) and the derivative's revision 2 (a2840d08...)
+byte for byte as in release 1.4, and made the reset-hold change on each: base 1.2 (5f4d0d5e...),
+the respin (f665a69a...), the grade's revision 2.1 (8935f484...) and the derivative's revision 2.1
+(f8e9aebc...), the same as run 25's. Then came every layout's views, the grade's drop-in comparison,
+the project's checks on the four delivered layouts, the XOR of each change, the four sign-off runs
+and the equivalence jobs. Nothing had to be repeated. The later commits change documents, the
+change picture's script and one branch of ``flow/eco_hold.tcl`` that none of the four layouts takes
+(the four DEFs rebuild unchanged with it).
+
+======================  ==================================================================
+Step                    Result in the release checkout
+======================  ==================================================================
+base 1.2,               SIGNOFF PASS, the record check within its bars of run 25
+``--release``
+respin, ``--release``   SIGNOFF PASS, the record check within its bars of run 25
+grade, ``--release``    SIGNOFF PASS, the record check within its bars of run 25
+derivative,             SIGNOFF PASS, the record check within its bars of run 25, power_mw
+``--release``           76.14 against the goal of 85
+XOR through li1         clean for Change A, the respin and base 1.2 against base 1.1, and
+                        for the grade's and the derivative's change against revision 2
+equivalence             EQUIVALENT for base 1.2, the respin, the grade and the derivative,
+                        and the derivative's placed netlist against its frozen RTL
+drop-in comparison      DROPIN PASS: the grade's outline, 153 pins and met5 straps match the
+                        base's
+own checks              pass on the four delivered layouts: scan shift, four-state reset,
+                        spares, clock report, current density, and the derivative's current
+                        density over sweep B
+views                   written and read back for base 1.2, the respin, the grade and the
+                        derivative
+make signoff            "every step passed", in 148 minutes on 15 cores
+======================  ==================================================================
+
 Release 1.4 run
 ---------------
 
